@@ -1,0 +1,391 @@
+.. ============================================================================
+.. interface.rst : ports, registers and ring frames of Cunene-FIC
+.. ============================================================================
+
+=========================
+Cunene-FIC Interface
+=========================
+
+1 Design
+========
+
+Cunene-FIC checks the instruction fills and the branch targets of one CPU
+cluster. Each 64-byte line of ciphertext that the memory encryption engine
+passes to the fetch unit is hashed with a keyed polynomial hash over GF(2^64)
+and compared with a reference tag held on chip. Each branch target is looked
+up in a legal-entry bitmap. Both paths return a pass or abort verdict. A ring
+node on its own clock loads the key, the window base and both tables at
+secure boot and reads the alarm counters.
+
+Addresses are 40-bit physical byte addresses. The protected window is
+256 KB (4,096 lines, 131,072 halfword slots) and is aligned to its size.
+This document gives everything seen at the ports and in the registers, so
+that the block can be verified from it alone.
+
+2 Ports
+=======
+
+All ports are listed in the table below. Inputs are sampled and outputs
+change on the rising edge of the clock named in the last column.
+
+=========================  ====  =====  ========  ==============================
+Port                       Dir   Width  Clock     Description
+=========================  ====  =====  ========  ==============================
+``clk``                    in    1      --        main clock, 1.125 GHz
+``rst_n``                  in    1      async     main reset, active low
+``fill_valid``             in    1      clk       fill beat offered
+``fill_ready``             out   1      clk       fill beat taken when both high
+``fill_data``              in    128    clk       ciphertext beat
+``fill_addr``              in    34     clk       line address, byte address 39:6
+``fill_id``                in    3      clk       fill ID
+``fill_verdict_valid``     out   1      clk       fill verdict present
+``fill_verdict_pass``      out   1      clk       1 pass, 0 abort
+``fill_verdict_id``        out   3      clk       fill ID of the verdict
+``br_valid``               in    1      clk       branch check offered
+``br_ready``               out   1      clk       branch check taken when both high
+``br_target``              in    39     clk       halfword target, byte address 39:1
+``br_tag``                 in    4      clk       request tag
+``br_verdict_valid``       out   1      clk       branch verdict present
+``br_verdict_pass``        out   1      clk       1 pass, 0 abort
+``br_verdict_tag``         out   4      clk       request tag of the verdict
+``ring_clk``               in    1      --        ring clock, 100 MHz
+``ring_rst_n``             in    1      async     ring reset, active low
+``ring_in``                in    8      ring_clk  byte from the previous node
+``ring_in_valid``          in    1      ring_clk  ``ring_in`` holds a byte
+``ring_out``               out   8      ring_clk  byte to the next node
+``ring_out_valid``         out   1      ring_clk  ``ring_out`` holds a byte
+``ring_node_id``           in    2      static    cluster number, strapped
+``scan_en``                in    1      --        scan shift enable, 0 in use
+``scan_in``                in    9      --        scan chain inputs
+``scan_out``               out   9      --        scan chain outputs
+=========================  ====  =====  ========  ==============================
+
+Every ready and verdict output and ``ring_out``/``ring_out_valid`` is driven
+straight from a register. No input reaches an output through logic alone.
+``scan_in`` is unused and ``scan_out`` is 0 in the RTL; the chains are
+connected in the layout (section 11).
+
+3 Fill Interface
+================
+
+3.1 Beats and lines
+-------------------
+
+A beat is transferred at a rising edge of ``clk`` at which both
+``fill_valid`` and ``fill_ready`` are high. A line is four beats. The first
+beat of a line carries ``fill_addr`` and ``fill_id``, which are ignored on
+the other three beats. Beat b (0 to 3) carries chunk 2b in bits 63:0 and
+chunk 2b+1 in bits 127:64. The source never interleaves the beats of two
+lines, and it may hold ``fill_valid`` low between any two beats.
+
+``fill_ready`` is low only in these cases:
+
+* during a main reset and until the block is active (section 7),
+* before a first beat, while the lane that takes the next line is busy.
+
+Once a first beat is taken, ``fill_ready`` stays high until the fourth beat
+of that line has been taken.
+
+3.2 Hash
+--------
+
+The tag of a line is computed over GF(2^64) with the field polynomial
+x^64 + x^4 + x^3 + x + 1. Bit i of a 64-bit word is the coefficient of x^i.
+With the line address a (the 34 bits of ``fill_addr``, zero-extended to
+64 bits), the chunks c0 to c7 and the key K:
+
+   H = a·K^8 + c0·K^7 + c1·K^6 + c2·K^5 + c3·K^4 + c4·K^3 + c5·K^2 + c6·K + c7
+
+Addition is bitwise XOR. A worked example is given in the test vectors of
+the reference model.
+
+3.3 Window and tag table
+------------------------
+
+The window base register holds byte address bits 39:18. A line is inside the
+window when ``fill_addr[33:12]`` equals the window base. Its line index is
+``fill_addr[11:0]``. The tag table holds 2,048 words of 128 bits. Line index
+i is held in word i[11:1], bits 63:0 when i[0] is 0 and bits 127:64 when
+i[0] is 1.
+
+3.4 Verdict
+-----------
+
+The verdict of each line is given in the table below. The first row that
+applies is taken.
+
+==============================================  =======  ==================
+Line                                            Verdict  Alarm counted
+==============================================  =======  ==================
+Fill ID already in flight at its first beat     abort    protocol
+Outside the window                              pass     none
+Inside the window, H equals the stored tag      pass     none
+Inside the window, H differs from the tag       abort    fill
+==============================================  =======  ==================
+
+A fill ID is in flight from the edge that takes its first beat until its
+verdict is presented. Lines of one ID may be in flight several times over.
+A line with an ID already in flight is taken and hashed as usual, and its
+verdict is abort.
+
+Verdicts are presented in the order in which the lines were accepted. Each
+verdict is valid for exactly one cycle (``fill_verdict_valid`` high), and
+there is no back-pressure. Two fill verdicts are at least four cycles apart.
+
+3.5 Latency and throughput
+--------------------------
+
+Fill latency L is the number of cycles from the edge that takes the fourth
+beat to the first edge at which ``fill_verdict_valid`` is high for that line.
+With the four beats taken on consecutive edges and no wait for a lane, L is
+fixed at the design value of section 9 and is at most 14. When the beats
+have gaps, L from the fourth beat is never larger than this.
+
+With ``fill_valid`` held high, a line is taken every 4 cycles (18 GB/s at
+1.125 GHz). The block has two hash lanes, each taking one line every
+8 cycles, and lines go to the lanes in turn.
+
+4 Branch Interface
+==================
+
+A branch check is transferred at a rising edge of ``clk`` at which both
+``br_valid`` and ``br_ready`` are high. ``br_ready`` is high whenever the
+block is active, so one check can be taken every cycle.
+
+A target is inside the window when ``br_target[38:17]`` equals the window
+base. Its slot is ``br_target[16:0]``. The bitmap holds 2,048 words of
+64 bits, and slot s is bit s[5:0] of word s[16:6]. An in-window target
+passes when its bit is 1 and aborts otherwise, and an abort counts a branch
+alarm. A target outside the window passes.
+
+The verdict is presented exactly 4 cycles after the edge that takes the
+check (L = 4), for one cycle, in request order, with the request's
+``br_tag``. Branch checks and fills are independent, and a branch verdict
+and a fill verdict can be presented in the same cycle.
+
+5 Ring Protocol
+===============
+
+5.1 Forwarding
+--------------
+
+``ring_out`` and ``ring_out_valid`` repeat ``ring_in`` and ``ring_in_valid``
+one ``ring_clk`` cycle later. The only byte that a node changes is a payload
+byte of a read addressed to it (section 5.4).
+
+A frame is a run of consecutive valid bytes, ended by a cycle with
+``ring_in_valid`` low. After a ring reset the node neither forwards nor
+decodes bytes, and holds ``ring_out_valid`` low, until it has seen
+``ring_in_valid`` low for one cycle. A frame cut by a ring reset is
+therefore discarded whole.
+
+5.2 Frame format
+----------------
+
+Every frame has a header byte, two index bytes (low byte first) and a
+payload. Payload bytes are least significant first. The header is
+given in the table below.
+
+=====  ==========================================================
+Bits   Field
+=====  ==========================================================
+7      1 write, 0 read
+6:4    group (table in section 5.3)
+3:2    reserved, must be 0
+1:0    node ID; the frame is for this node when equal to ``ring_node_id``
+=====  ==========================================================
+
+Frames for other nodes are forwarded unchanged and are not checked.
+
+5.3 Groups
+----------
+
+The groups, their payload lengths and what each access does are given in the
+table below. Frame length is 3 plus the payload length.
+
+=====  ================  =======  =====================================  ==============================
+Group  Name              Payload  Write                                  Read
+=====  ================  =======  =====================================  ==============================
+0      control/status    1        control register (section 6.1)         status byte (section 6.2)
+1      key               8        key K, bits 63:0                       zero bytes
+2      window base       3        base, bits 21:0 = byte address 39:18   the base, bits 23:22 zero
+3      tag word          16       tag table word at index bits 10:0      zero bytes
+4      bitmap word       8        bitmap word at index bits 10:0         zero bytes
+5      alarm counters    2        dropped, protocol alarm                counter at index (section 6.3)
+6, 7   reserved          --       dropped, protocol alarm                dropped, protocol alarm
+=====  ================  =======  =====================================  ==============================
+
+The index is ignored for groups 0, 1 and 2. Index bits 15:11 are ignored for
+groups 3 and 4, and index values above 2 read zero in group 5.
+
+A frame for this node whose length differs from its group's, or whose
+reserved header bits are not 0, is dropped and counts a protocol alarm.
+
+5.4 Reads
+---------
+
+A read frame carries placeholder payload bytes. When the second index byte
+of a read for this node is decoded, the addressed word is copied into a read
+buffer, and the payload bytes leave the node with the buffer's bytes in
+place of the placeholders. A read is therefore never torn, even when the
+counter steps during the frame. Reads return the ring-side snapshot of the
+main-domain state (section 8), which is at most 1 µs old.
+
+5.5 Writes
+----------
+
+A write for this node takes effect only when the frame has ended with the
+right length. The command (group, index and payload) is then held and
+passed to the main clock domain. A write that completes while the previous
+write is still pending is dropped and counts a protocol alarm. Status bit 5
+shows a pending write; a pending write normally clears within 4
+``ring_clk`` cycles.
+
+Writes of the key, the window base, the tag table and the bitmap, and
+control writes, are applied only before the enable request is accepted.
+After it, until the next main reset, they are dropped and count a protocol
+alarm. Key, window base and control writes are applied at once, also while
+the tables are being cleared. A table write that arrives during the table
+clear is held until the clear ends and is then applied; the loader should
+wait for status bit 2 before it writes the tables, because a second table
+write during the clear is dropped as pending.
+
+6 Registers
+===========
+
+6.1 Control register (group 0, write)
+-------------------------------------
+
+Bit 0 is the enable request, and bits 7:1 are ignored. Writing 1 is accepted
+only when the key is not zero, the window base has been written since the
+last main reset, and the table clear has ended. An accepted enable starts
+the key expansion (section 7). A refused enable changes no register, locks
+nothing and counts a protocol alarm, so the loader can correct the state
+and write 1 again. Writing 0 before an accepted enable has no effect. Once
+accepted, the enable request stays set until the next main reset, and every
+later control write is dropped and counts a protocol alarm.
+
+6.2 Status byte (group 0, read)
+-------------------------------
+
+The status bits are given in the table below. Bit 5 is the ring node's own
+state; the others come from the snapshot.
+
+=====  ======================  ==============================================
+Bit    Name                    Meaning
+=====  ======================  ==============================================
+0      ``enable_request``      an enable has been accepted
+1      ``active``              key expansion done; fills and branches taken
+2      ``clear_done``          the table clear after the last main reset ended
+3      ``base_written``        the window base was written after the main reset
+4      ``key_nonzero``         the key register is not zero
+5      ``write_pending``       a ring write waits for the main domain
+7:6    --                      0
+=====  ======================  ==============================================
+
+6.3 Alarm counters (group 5, read)
+----------------------------------
+
+Three 16-bit counters saturate at 0xFFFF. Only a main reset clears them. The
+index selects the counter as given in the table below.
+
+=====  ================  ==================================================
+Index  Counter           Counts
+=====  ================  ==================================================
+0      ``fill_alarms``   in-window lines aborted for a tag mismatch
+1      ``br_alarms``     in-window branch targets aborted
+2      ``proto_alarms``  duplicate fill IDs, dropped ring writes and frames,
+                         refused enables
+=====  ================  ==================================================
+
+A duplicate fill ID counts only a protocol alarm, whatever its tag. When
+two events of one counter fall in one cycle, both are counted.
+
+7 Enable and Key Expansion
+==========================
+
+After an accepted enable, the block computes K^2 to K^8 from the key. The
+expansion takes at most 32 cycles. The block is active from its end:
+``fill_ready`` and ``br_ready`` rise, and status bit 1 is set. While the
+expansion runs, both ready outputs stay low, so fills and branches offered
+then are simply not taken. The block stays active until the next main
+reset.
+
+8 Clocks, Crossing and Resets
+=============================
+
+8.1 Crossing
+------------
+
+Ring writes cross to the main domain as one held command with a toggle
+request and acknowledge, each through a two-flop synchronizer. In the other
+direction, a snapshot of status, window base and counters is refreshed
+continuously by a second handshake. Protocol alarms raised in the ring node
+cross as toggles and are counted in the main domain.
+
+8.2 Resets
+----------
+
+Both resets are asynchronous inputs, synchronized into their own domains,
+and both clocks must run during either reset. Each reset must be held low
+for at least 4 ``ring_clk`` cycles (40 ns). This covers the synchronizer in
+each domain and the clearing of both handshakes from either side.
+
+A main reset (``rst_n`` alone) does the following:
+
+* ``fill_ready`` and ``br_ready`` fall one cycle before the logic behind
+  them enters reset, so no transfer is taken into logic that is in reset,
+* every line in flight, including a line of which only some beats have been
+  taken, is cancelled, and no verdict is given for it or for any branch
+  check in flight,
+* the key, the window base, the enable request, the active state and the
+  three counters are cleared,
+* a ring write in flight is dropped,
+* the table clear starts. It writes zero into every word of both tables in
+  256 cycles, and sets ``clear_done`` at its end.
+
+After a main reset, the source must start with a first beat. The beats left
+over from a line cut by the reset must not be sent.
+
+A ring reset (``ring_rst_n`` alone) clears the ring node, its read buffer,
+its held command and its side of both handshakes. A write not yet applied
+is lost. Fills and branch checks go on unaffected, and no main-domain
+register changes.
+
+When both resets are applied together, both sets of actions take place.
+
+9 Design Values
+===============
+
+The timing figures that the testbench checks are given in the table below.
+
+=====================================  ======  ===========
+Figure                                 Value   Limit
+=====================================  ======  ===========
+Fill latency L, back-to-back beats     11      at most 14
+Branch latency L                       4       at most 6
+Fill cycles per line, full rate        4       at most 4
+Branch cycles per check, full rate     1       at most 1
+Key expansion                          < 32    --
+Table clear                            256     --
+=====================================  ======  ===========
+
+10 Memories
+===========
+
+The tag table is eight 256 x 128 macros and the bitmap eight 256 x 64
+macros. Word index bits 10:8 select the bank and bits 7:0 the row. Their
+contents are undefined at power-up, and the table clear makes them zero. A
+write replaces the whole word. A zero bitmap bit aborts, so a cleared table
+fails safe.
+
+11 Scan
+=======
+
+With ``scan_en`` high, every clock gate is enabled and the memories' chip
+enable and write enable are held low, so shift leaves the tables intact.
+The layout has nine chains: eight in the main domain and one in the ring
+domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``; chain 8 is the
+ring chain. The scan flops have only an inverted output, so each chain
+inverts the shifted data an odd or even number of times, as recorded with
+the layout.

@@ -123,8 +123,10 @@ Inside the window, H equals the stored tag      pass     none
 Inside the window, H differs from the tag       abort    fill
 ==============================================  =======  ==================
 
-A fill ID is in flight from the edge that takes its first beat until its
-verdict is presented. Lines of one ID may be in flight several times over.
+A fill ID is in flight from the edge that takes its first beat until the
+edge at which its verdict is presented (``fill_verdict_valid`` sampled
+high). A first beat taken before that edge is a duplicate; one taken at that
+edge or later is not. Lines of one ID may be in flight several times over.
 A line with an ID already in flight is taken and hashed as usual, and its
 verdict is abort.
 
@@ -219,7 +221,10 @@ The index is ignored for groups 0, 1 and 2. Index bits 15:11 are ignored for
 groups 3 and 4, and index values above 2 read zero in group 5.
 
 A frame for this node whose length differs from its group's, or whose
-reserved header bits are not 0, is dropped and counts a protocol alarm.
+reserved header bits are not 0, is dropped and counts one protocol alarm,
+also when it has several faults. In a read of the wrong length, the payload
+bytes up to the group's length are still replaced and further bytes pass
+unchanged. Bits 23:22 of a window base write are ignored.
 
 5.4 Reads
 ---------
@@ -237,7 +242,8 @@ main-domain state (section 8), which is at most 1 µs old.
 A write for this node takes effect only when the frame has ended with the
 right length. The command (group, index and payload) is then held and
 passed to the main clock domain. A write that completes while the previous
-write is still pending is dropped and counts a protocol alarm. Status bit 5
+write is still pending, including a table write held during the table clear,
+is dropped and counts a protocol alarm. Status bit 5
 shows a pending write; a pending write normally clears within 4
 ``ring_clk`` cycles.
 
@@ -298,8 +304,9 @@ Index  Counter           Counts
                          refused enables
 =====  ================  ==================================================
 
-A duplicate fill ID counts only a protocol alarm, whatever its tag. When
-two events of one counter fall in one cycle, both are counted.
+A duplicate fill ID counts only a protocol alarm, whatever its tag. Each
+alarm is counted by the time its verdict is presented. When two events of one counter
+fall in one cycle, both are counted.
 
 7 Enable and Key Expansion
 ==========================

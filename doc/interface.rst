@@ -144,8 +144,8 @@ fixed at the design value of section 9 and is at most 14. When the beats
 have gaps, L from the fourth beat is never larger than this.
 
 With ``fill_valid`` held high, a line is taken every 4 cycles (18 GB/s at
-1.125 GHz). The block has two hash lanes, each taking one line every
-8 cycles, and lines go to the lanes in turn.
+1.125 GHz). The block has ``LANES`` hash lanes (section 9), each taking
+one line every 8 cycles, and lines go to the lanes in turn.
 
 4 Branch Interface
 ==================

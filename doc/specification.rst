@@ -1,0 +1,711 @@
+.. ============================================================================
+.. specification.rst : design, floorplan and clocking of Cunene-FIC
+.. ============================================================================
+
+==========================
+Cunene-FIC Specification
+==========================
+
+1 Design and Scope
+==================
+
+Cunene-FIC is the fetch integrity checker of one CPU cluster in a secure
+industrial application processor. The chip has four clusters, each with its
+own checker. The memory encryption engine decrypts instruction fills for the
+cluster's fetch unit, and the checker taps the ciphertext beats on their way.
+It proves each 64-byte line against a reference tag held on chip and checks
+each branch target against a legal-entry map. The fetch unit consumes lines
+speculatively and flushes when an abort arrives.
+
+The block is one flat level, ``cunene_fic``, taken from RTL to GDS in ASAP7
+at 1.125 GHz. It contains 16 SRAM macros and about 48,000 standard cells as
+placed, a figure that stays an estimate until the first placement. Ports,
+ring frames, registers and reset behaviour are specified in Cunene-FIC
+Interface, which is the contract for verification. This document gives the
+implementation behind it: units, memories, clocking, floorplan and the
+derivation of the budgets.
+
+Decryption, the origin of the key and the fetch unit itself are outside the
+block. Lines outside the protected window pass without a check, so the code
+to be protected must lie inside the window.
+
+2 Function
+==========
+
+2.1 Fill path
+-------------
+
+A line arrives as four beats on the fill port (Cunene-FIC Interface,
+section 3.1). Its tag is the keyed polynomial hash H over GF(2^64) of the
+line address and the eight 64-bit chunks (Cunene-FIC Interface, section 3.2).
+
+Each hash lane evaluates H in power form. The key powers K^1 to K^8 are held
+in registers. A lane multiplies one term by its power each cycle and XORs
+the product into an accumulator, starting with a·K^8 and ending with c6·K.
+The last chunk c7 is added without a multiply. Eight multiplies at one a
+cycle give one line per lane every eight cycles. The multiplier has no
+feedback path and is pipelined in two stages, or in three if the first
+placement needs it.
+
+Lines go to the lanes in turn. A lane takes the next line's first beat in
+the cycle in which it issues the last product of its current line, so two
+lanes sustain one line every four cycles. Lines finish in acceptance order,
+and verdicts return in that order.
+
+After the ring has written the key, an accepted enable starts the key
+expansion, which computes K^2 to K^8 on the multiplier of lane 0 in about
+25 cycles. The block is active from the end of the expansion (Cunene-FIC
+Interface, section 7).
+
+2.2 Tag table and address binding
+---------------------------------
+
+The tag table holds one 64-bit tag for each of the 4,096 lines of the
+256 KB window, two tags to a 128-bit word, in eight banks. The line index,
+word and half are given in Cunene-FIC Interface, section 3.3. The fill
+ingress checks the window and requests the tag read with the first beat, so
+the tag waits in the lane for the hash.
+
+The tag binds the line address, because the address enters H as the term
+a·K^8. A spliced line (the ciphertext of one address returned for another)
+therefore fails its compare. The tags stay in on-chip storage that only the
+ring loads, and only before the enable. A replayed line (an older ciphertext
+of the same address) fails against the tag of the current image.
+The scheme follows "A Method for Memory Integrity Authentication Based on
+Bloom Filter", section 3, where a stored hash resists replay only when it
+is kept in trusted storage, and section 4.2, where each block is hashed
+together with its address.
+
+2.3 Verdicts
+------------
+
+The verdict tracker keeps a count of lines in flight for each of the eight
+fill IDs. A first beat whose ID count is not zero is still taken and hashed.
+A duplicate flag travels with that line, and the line aborts after the
+verdict of the earlier line. The verdict rules, their priority and the
+alarm that each one counts are given in Cunene-FIC Interface, section 3.4,
+and the alarm counters in section 6.3.
+
+2.4 Branch checker
+------------------
+
+The branch checker takes one target each cycle while the block is active and
+does not stall. The bitmap holds one legal-entry bit for each of the
+131,072 halfword slots of the window, in eight banks. The window test, the
+slot index and the verdict are given in Cunene-FIC Interface, section 4.
+
+2.5 Ring node and configuration
+-------------------------------
+
+The ring node runs on ``ring_clk`` and passes bytes on one node per cycle.
+It decodes the frames addressed to it, which load the key, the window base
+and both tables at secure boot and read the status and the alarm counters
+(Cunene-FIC Interface, sections 5 and 6). Writes cross to the main domain as
+a held command with a toggle handshake. Reads return a ring-side snapshot of
+the main-domain state that a second handshake refreshes (Cunene-FIC
+Interface, section 8.1). Key, window base, table and control writes are
+taken only before the enable has been accepted.
+
+3 Units
+=======
+
+The RTL holds the modules in the table below, one module per file in
+``rtl/``. SRAMs, clock gates and synchronizers are used only through their
+wrappers.
+
+===========================  =================================================
+Module                       Function
+===========================  =================================================
+``cunene_fic``               top, port registers
+``fic_fill_ingress``         beat count, window check, lane assignment,
+                             tag read request
+``fic_hash_lane``            line buffer, operand select, accumulator, lane
+                             clock gate (``LANES`` instances)
+``fic_gf64_mul``             pipelined carry-less multiply and reduction
+``fic_key_powers``           K^1 to K^8 registers and the expansion sequence
+``fic_tag_table``            eight tag banks, read for fills, write from the
+                             ring, clear after reset
+``fic_verdict_tracker``      in-flight count per ID, verdict register, fill
+                             alarms
+``fic_branch_checker``       branch pipeline, eight bitmap banks, slot select
+``fic_cfg_regs``             enable, window base, status, alarm counters
+                             (main domain)
+``fic_ring_node``            byte forwarding, frame decode, read buffer
+                             (ring domain)
+``fic_ring_cdc``             write commands to main, snapshots to ring
+``fic_sram_256x128``         wrapper of ``fakeram_256x128``
+``fic_sram_256x64``          wrapper of ``fakeram_256x64``
+``fic_clock_gate``           wrapper of the ASAP7 ICG cell, test enable on
+                             ``scan_en``
+``fic_sync``                 two-flop synchronizer, no reset
+``fic_reset_sync``           reset synchronizer, gives ``rst_early`` and
+                             ``rst``
+===========================  =================================================
+
+The hash lane is the largest unit and is written first. Its multiplier is
+about 4,100 AND and 4,200 XOR gates, so a lane is about 10,000 cells. At
+two lanes the design is estimated at 30,000 logic cells and 38,000 placed.
+
+4 Memories
+==========
+
+The 16 macros are the fake SRAMs of the ASAP7 platform. Their properties are
+given in the table below.
+
+==================  ===================  ==================
+Property            Tag table            Bitmap
+==================  ===================  ==================
+Macro               ``fakeram_256x128``  ``fakeram_256x64``
+Count               8                    8
+Size (um)           16.72 x 84.0         16.72 x 42.0
+Bank                line index 11:9      slot index 16:14
+Row                 line index 8:1       slot index 13:6
+Half or bit         line index 0         slot index 5:0
+Input pins          138                  74
+Clock pin load      25 fF                25 fF
+Clock to read data  218 ps               218 ps
+Setup and hold      50 ps, 50 ps         50 ps, 50 ps
+Power at full rate  5 mW (estimate)      3 mW (estimate)
+==================  ===================  ==================
+
+The macros' timing views are typical only. Any figure that rests on them
+(read path, setup and hold at their pins, clock latency and power) is an
+estimate and is marked so in the reports. For the same reason the
+constraints derate the macro instances by 10%, as sign-off requires.
+
+All pins of both macros lie on the west edge of the macro in M4. The clock,
+enable and address pins are at the north end, the write data in the middle
+and the read data at the south end. The macros block M1 to M4, so M5 to M7
+cross over them.
+
+A write replaces the whole word, and a read returns the word at the next
+clock edge when ``ce_in`` is high. Contents are undefined at power-up, and
+the table clear after each main reset writes zero into all 16 banks at once
+in 256 cycles (Cunene-FIC Interface, section 10). The platform's simulation
+model ORs a write into the old word, so the project simulates the macros
+with its own models in ``rtl/models/``, which replace the word as the macro
+does and start from unknown contents. The wrappers hold ``ce_in`` and
+``we_in`` low while ``scan_en`` is high, so shift leaves the tables intact.
+
+5 Clocks, Resets and Test
+=========================
+
+5.1 Clocks and modes
+--------------------
+
+The two clocks are given in the table below. They are asynchronous to each
+other in both modes.
+
+============  ======  ===========================================  ==================
+Clock         Period  Domain                                       Entry
+============  ======  ===========================================  ==================
+``clk``       889 ps  main logic and the 16 macros                 south edge, middle
+``ring_clk``  10 ns   ring node and the ring side of the crossing  west edge
+============  ======  ===========================================  ==================
+
+The block is timed in the two modes given in the table below.
+
+=========  ===========  ============  ===========  ===========================
+Mode       ``clk``      ``ring_clk``  ``scan_en``  Use
+=========  ===========  ============  ===========  ===========================
+func       889 ps       10 ns         0            operation
+shift      5 ns         5 ns          1            scan shift at 200 MHz
+=========  ===========  ============  ===========  ===========================
+
+5.2 Clock gates
+---------------
+
+The clock gates are listed in the table below. Each gate is a
+``fic_clock_gate``, its test enable is ``scan_en``, and its enable includes
+its domain's synchronous reset, so that gated registers are cleared by a
+reset.
+
+========================  ===========  ======  ===============================
+Gate                      Count        Cell    Enable
+========================  ===========  ======  ===============================
+Hash lane                 ``LANES``    ICGx1   lane busy, or ``rst``
+Tag bank                  8            ICGx5   that bank's ``ce``, or ``rst``
+Bitmap bank               8            ICGx5   that bank's ``ce``, or ``rst``
+Key registers             1            ICGx1   key write or expansion step,
+                                               or ``rst``
+Window base register      1            ICGx1   base write, or ``rst``
+========================  ===========  ======  ===============================
+
+A bank gate drives the 25 fF clock pin of its macro directly. An ICGx1 would
+give that pin 209 ps of slew at TT, against the 60 ps that sign-off allows at
+a clock pin in ASAP7, so bank gates are ICGx5, and the tree counts the gate
+as one of its stages.
+
+5.3 Clock tree
+--------------
+
+The tree is built with M5 and M6 wire parasitics. The SRAM clock pins hang
+on the register tree, behind their bank gates, and not on a separate macro
+tree, so that each macro is balanced against the registers that exchange
+data with it. The targets are an insertion delay of at most 350 ps and a
+skew within 80 ps over all main-domain flops and SRAM clock pins, counting
+each macro's internal clock latency. The fake SRAM views give no such
+latency, so the clock report counts 0 ps for it and marks the SRAM arrival,
+skew and hold figures as estimates. The report gives insertion delay, skew
+and hold-buffer share for the flops and for each macro group (tag banks,
+bitmap banks).
+
+Each macro input needs 50 ps of hold at all corners. The registers that
+drive a bank's address and enables sit beside its gate in the channel, so
+that their clock and the macro's clock leave the tree at one point and
+differ by little more than the gate's delay. The hold buffers that remain
+are budgeted in section 7.8.
+
+5.4 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous active-low inputs. Each passes
+through a ``fic_reset_sync`` in its own domain: two synchronizer flops give
+``rst_early``, and one flop more gives ``rst``. All logic uses ``rst`` as a
+synchronous active-high reset, because no ASAP7 scan flop has an
+asynchronous reset. The ready output registers are reset by ``rst_early``,
+so ``fill_ready`` and ``br_ready`` are low before the logic behind them
+enters reset. Each domain sees the other's reset through a ``fic_sync`` and
+clears its half of both handshakes.
+
+What each reset does alone and together, and the minimum length of 4
+``ring_clk`` cycles, are given in Cunene-FIC Interface, section 8.2. The
+length is derived in section 7.7.
+
+5.5 Scan
+--------
+
+Scan is full. The flops are swapped to scan flops after the floorplan and
+stitched by location after global placement. There are eight chains in the
+main domain and one in the ring domain (chain 8), so no chain mixes clocks.
+No chain ends on the first flop of a synchronizer. With ``scan_en`` high,
+every clock gate is enabled and the macros are disabled (Cunene-FIC
+Interface, section 11). ``scan_en`` is given a buffer tree of its own.
+
+6 Floorplan
+===========
+
+6.1 Outline and regions
+-----------------------
+
+The outline is a 1.6:1 rectangle, with the long edges north and south,
+sized for 53% utilization at the start (cells, taps and macros over the
+core). The floorplan script computes the core from the synthesized area, as
+derived in section 7.1. The regions are shown in the sketch below, which is
+not to scale.
+
+.. code-block:: text
+
+                                        north
+        +------------------------------------------------------------------+
+        |+--+   +--++--+   +--++--+   +--++--+   +--++--+   +--++--+   +--+|
+        ||T |   | T||T |   | T||T |   | T||T |   | T||B |   | B||B |   | B||
+        ||  |   |  ||  |   |  ||  |   |  ||  |   |  |+--+   +--++--+   +--+|
+        ||  |   |  ||  |   |  ||  |   |  ||  |   |  ||B |   | B||B |   | B||
+        |+--+   +--++--+   +--++--+   +--++--+   +--++--+   +--++--+   +--+|
+        |     ^          ^          ^          ^          ^          ^     |
+        |     pin channels                                                 |
+        |                                                                  |
+   west |                                                                  | east
+        | ring     fill       hash lanes    verdict tracker    branch      |
+        | node     ingress                  key powers         checker     |
+        | CDC                               cfg registers                  |
+        |                                                                  |
+        +------------------------------------------------------------------+
+          fill ingress    fill verdict  clk rst_n  branch verdict  branch ingress
+                                        south
+
+T marks a tag macro and B a bitmap macro, with its pin edge toward the
+channel beside it.
+
+6.2 Macro band
+--------------
+
+The macros form one band along the north edge. The tag banks form four pairs
+in the west and the middle, and the bitmap banks form two pair columns of
+two tiers in the east. In each pair the west macro is mirrored about its
+vertical axis (MY) and the east macro is not (R0), so that the pin edges of
+both macros face a shared channel between them. The backs of neighbouring
+pairs abut. The SRAM interface registers (address, enables and read data),
+the bank clock gates and the hold buffers sit in the channels.
+
+Neither macro is flipped north to south. The read data pins thus lie at the
+south end of the band, nearest the lanes and the branch checker, which
+favours the read paths and the last branch stage (section 7.5). The clock,
+enable and address pins lie at the north end, beside the bank gates and the
+address repeaters.
+
+6.3 Placement of units
+----------------------
+
+The fill ingress sits in the south-west, close to its pins. The hash lanes
+sit between the ingress and the tag banks, and the verdict tracker and the
+key powers in the middle. The branch checker sits in the south-east under
+the bitmap banks. The ring node and its crossing sit on the west edge beside
+the ring pins. The floorplan script finds the units by query on their
+instance names.
+
+6.4 Pins
+--------
+
+The pin groups are placed as given in the table below. The order along the
+south edge is the fetch unit's bit order, which is recorded in the pin
+table (``flow/pin_table.csv``). The floorplan, the LEF and later ECOs
+read the order and the positions from that one table.
+
+======  ====  ===============================================================
+Edge    Pins  Groups, in order (west to east, or south to north)
+======  ====  ===============================================================
+south   225   fill ingress (167), fill verdict (5), ``clk`` and ``rst_n``,
+              branch verdict (6), branch ingress (45)
+west    22    ring input (9), ``ring_clk`` and ``ring_rst_n``, ring output (9),
+              ``ring_node_id`` (2)
+east    19    ``scan_en``, ``scan_in`` (9), ``scan_out`` (9)
+======  ====  ===============================================================
+
+The south pins sit 0.48 um apart (ten M5 tracks). The 172 fill pins span
+about 83 um and end 2 um west of ``clk``, which is at the middle of the
+edge, and ``rst_n`` sits 2 um east of it. The branch groups are centred
+80 um east of the middle, under the bitmap banks and the branch checker. At
+an even pitch over the edge, ``clk`` would be pin 173 of 225 and land at
+about x = 196 um, which would add about 45 ps of insertion delay to the far
+tag banks. The west and east pins sit 0.96 um apart on M4, centred 40 um
+below the middle of their edge, south of the macro band.
+
+6.5 Metal layers and power grid
+-------------------------------
+
+The layers are used as given in the table below.
+
+======  ===============================  ====================================
+Layer   Signals                          Power grid
+======  ===============================  ====================================
+M1, M2  yes                              rails along the rows
+M3, M4  yes                              none
+M5, M6  yes                              straps, joined to the macros' M4
+                                         supply pins
+M7      yes                              none
+M8, M9  no                               mesh, block supply pins on M9
+======  ===============================  ====================================
+
+The supply nets are ``VDD`` and ``VSS``. The M8/M9 mesh carries power into
+the block from the chip grid.
+
+7 Sizes and Margins
+===================
+
+The figures below are derived from the kit's views and the estimates of
+section 3. No synthesis or placement had been run when they were derived,
+so every figure that rests on the cell count is an estimate. The first
+synthesis and the first placement replace those estimates, and the runs
+table records them.
+
+7.1 Area and outline
+--------------------
+
+The core size is derived as given in the table below.
+
+==============================  ==============  ==============================
+Item                            Value           Derivation
+==============================  ==============  ==============================
+Tag macros                      11,236 um2      8 x 16.72 x 84
+Bitmap macros                   5,618 um2       8 x 16.72 x 42
+Macro area                      16,854 um2      sum of the two
+Cell area, two lanes            4,800 um2       38,000 placed cells, estimate
+Core area                       40,860 um2      (16,854 + 4,800) / 0.53
+Core width                      256 um          square root of 1.6 x area
+Core height                     160 um          width / 1.6
+Core at 48,000 cells            263 x 164 um    same mean cell area
+==============================  ==============  ==============================
+
+The script takes the cell area from the synthesized netlist, adds the
+growth of each flop into its scan flop and the taps, and recomputes width
+and height from the sum.
+
+7.2 Macro band and channels
+---------------------------
+
+The band and its channels are sized as given in the table below. The outer
+backs of the band lie on the west and east core edges, and the channels
+take the rest of the width.
+
+==============================  ==============  ==============================
+Item                            Value           Derivation
+==============================  ==============  ==============================
+Macro width in the band         200.6 um        12 columns x 16.72 (8 tag,
+                                                4 bitmap of two tiers)
+Channels                        6               one for each pair
+Channel width                   9.216 um        (256 - 200.6) / 6, rounded
+                                                down to the 0.048 um M5 pitch
+Band width                      256 um          the core width
+Band height                     84 um           one tag macro, or two bitmap
+                                                tiers
+Depth under the band            76 um           160 - 84
+Rows in a channel               7.2 um          9.216 less a 1 um row halo at
+                                                each pin edge
+Cell room in one channel        605 um2         7.2 x 84
+Tag pair channel, registers     101 um2         276 SDFHx1, at most (128 read
+                                                data and 10 address and
+                                                enables for each bank)
+Tag pair channel, hold buffers  16 um2          276 HB1xp67, one a pin
+==============================  ==============  ==============================
+
+A tag pair's channel is thus about 20% full with one hold buffer a pin, and
+about 30% full at five. A bitmap column's channel is much the same, with
+296 registers and 296 input pins. The register count is an upper bound,
+since a bank select ahead of the read data register would halve it. At
+48,000 cells the core is 263 um wide and the channels 10.4 um. The
+floorplan script stops when a channel is narrower than 4 um, and it reports
+the channel width.
+
+Rows in the channels are shorter than 14 um. The stock tap insertion can
+leave such rows beside a macro without taps, so the taps in the channel
+rows are checked after insertion and added where they are missing. The
+early sign-off run checks the 30 um tap distance.
+
+7.3 Timing budgets
+------------------
+
+The budgets below hold at the slow corner with 5% OCV and the specified
+uncertainty. Port budgets count from the mean clock arrival at the
+registers.
+
+==============================  ==============  ==============================
+Path                            Budget          Derivation
+==============================  ==============  ==============================
+Register to register, local     734 ps          889 less 27 uncertainty, 66
+                                                clock to output, 25 setup and
+                                                37 OCV (SDFHx1, LVT, SS)
+Across the block's depth        about 710 ps    734 less a further 25 ps of
+                                                OCV, 5% early and late on
+                                                about 250 ps of unshared clock
+SRAM to register                570 ps          889 less 27, 240 read (218 ps
+                                                + 10%), 25 setup and 27 OCV
+Register to SRAM pin            709 ps          889 less 27, 66, 50 SRAM setup
+                                                and 37 OCV
+Fill inputs                     437 ps inside   889 less 400 outside, 27 and
+                                                25
+Branch inputs                   482 ps inside   889 less 355 outside, 27 and
+                                                25
+Verdict and ready outputs       351 ps inside   889 less 445 outside, 27 and
+                                                66
+Ring ports                      4 ns outside    on ``ring_clk``, in and out
+Port registers                  30 ps or 5%     of the period, from the mean
+                                                clock arrival
+==============================  ==============  ==============================
+
+The inside figures of the ports are before OCV. Each fill, branch and
+verdict port has its register at the pin, so no input reaches a register
+through more than wire and buffers.
+
+7.4 Fill latency
+----------------
+
+Fill latency L counts from the edge that takes the fourth beat to the first
+edge at which ``fill_verdict_valid`` is high. The cycle-by-cycle budget is
+given in the table below, with the first beat taken at edge E0. The steps
+are confirmed when the lane RTL is written.
+
+============================  ==========  ====================================
+Step                          Edges       Note
+============================  ==========  ====================================
+Beats taken                   E0 to E3    port register, one beat a cycle
+Line buffer                   E1 to E4    one beat a cycle
+Tag read                      E1 to E5    index, repeater, SRAM, read data,
+                                          held in the lane
+Products issued               E2 to E9    one a cycle, a·K^8 first, c6·K last
+Multiplier, second stage      E3 to E10   two-stage multiplier
+Accumulate                    E4 to E11   c7 joins without a multiply
+Compare                       E12         H against the stored tag
+Verdict                       E13, E14    tracker, then the verdict register
+============================  ==========  ====================================
+
+L is thus E14 - E3 = 11 cycles, against the limit of 14, which leaves
+3 cycles of margin. A third multiplier stage would make L 12, still within
+the limit, and the design value in Cunene-FIC Interface, section 9 would
+change with it. The next line of the same lane is taken at E8 and issues
+its first product at E10, so products follow one a cycle without a gap.
+
+7.5 Branch latency
+------------------
+
+Branch latency is 4 cycles, against the limit of 6. The stages are given in
+the table below, with the check taken at edge E0.
+
+======  ============================  ========================================
+Edge    Register                      Logic before it
+======  ============================  ========================================
+E0      port register                 at the south pins
+E1      address repeater              wire across the depth to the banks
+E2      SRAM read                     bank enable from slot 16:14, row 13:6
+E3      read data register            218 ps read, in the channel
+E4      verdict register              bank select by slot 16:14, bit select
+                                      by slot 5:0, wire back to the pins
+======  ============================  ========================================
+
+The bank and bit select and the wire back across the depth share the
+710 ps of E4. If the first placement shows that stage failing, one more
+register can be added within the limit, and the design value in Cunene-FIC
+Interface, section 9 then changes to 5.
+
+7.6 Throughput
+--------------
+
+A line is four beats, so the fill port carries at most one line every
+4 cycles, which is 64 B x 1.125 GHz / 4 = 18 GB/s. A lane needs 8 cycles a
+line, so two lanes match the port. The branch checker takes one check every
+cycle.
+
+7.7 Reset length
+----------------
+
+A reset of 40 ns (4 ``ring_clk`` cycles) spans 4 ring edges, of which at
+most one, the first or the last, lies close enough to an end of the pulse
+to be metastable. ``rst`` is thus high for at least 3 ring cycles in the
+ring domain and for at least 44 cycles in the main domain. Seen through the
+other domain's ``fic_sync``, a main reset lasts at least 3 ring cycles and a
+ring reset at least 33 main cycles. Clearing a pipeline or a handshake half
+takes one cycle of ``rst``, because all registers have a synchronous reset
+and all gates open in reset. The minimum length thus leaves at least
+2 cycles of margin at the slowest point.
+
+7.8 Power, IR drop and hold buffers
+-----------------------------------
+
+The power, IR and hold-buffer figures are derived as given in the table
+below.
+
+==============================  ==============  ==============================
+Item                            Value           Derivation
+==============================  ==============  ==============================
+Macro power, full access        64 mW           8 x 5 + 8 x 3, estimate
+Macro current                   91 mA           64 mW / 0.7 V
+IR drop limit                   21 mV           3% of 0.7 V (TT, the corner
+                                                of the power analysis)
+SRAM input pins                 1,696           8 x 138 + 8 x 74
+Hold buffers, one a pin         99 um2          1,696 x 0.058 um2 (HB1xp67),
+                                                2% of 4,800 um2
+Hold-buffer share limit         10%             about 5 buffers a pin, if
+                                                nothing else needs them
+==============================  ==============  ==============================
+
+The full access rate is pessimistic for the tag table, which is read once
+every 4 cycles at most. The logic power comes from the workload run, which
+has not been run yet. The 3% is measured from the block's M9 pins, and the
+drop in the chip grid above them adds to it (see Cunene-FIC Integration
+Notes, section 8).
+
+8 Targets
+=========
+
+The targets of the block are given in the table below with their limits. The
+measured figures, with the runs that made them, are in the README.
+
+=========================  =====================================================  =====================
+Target                     Limit                                                  Checked by
+=========================  =====================================================  =====================
+Main clock                 889 ps (1.125 GHz) at SS, 0.63 V, 100 C, 5% OCV        sign-off timing
+Hold                       at SS and FF                                           sign-off timing
+Clock uncertainty          27 ps setup, 8 ps hold                                 sign-off timing
+Ring clock                 10 ns (100 MHz), asynchronous to ``clk``               sign-off timing
+Modes                      func, and shift at 200 MHz                             sign-off timing
+Scan                       full, clock gates on every lane and bank               scan shift simulation
+Fill input delay           400 ps                                                 sign-off timing
+Branch input delay         355 ps                                                 sign-off timing
+Verdict and ready outputs  445 ps                                                 sign-off timing
+Ring ports                 4 ns, in and out                                       sign-off timing
+Fill latency               at most 14 cycles after the last beat                  testbench latency figures
+Branch latency             at most 6 cycles                                       testbench latency figures
+Fill throughput            one line every 4 cycles (18 GB/s)                      ``test=workload``
+Branch throughput          one check every cycle                                  ``test=workload``
+SLVT cells                 at most 25% of cells, LVT unrestricted                 Vt mix script
+Clock insertion delay      at most 350 ps                                         clock report
+Clock skew                 80 ps over main flops and SRAM clock pins (estimate)   clock report
+Hold buffers               under 10% of cell area                                 clock report
+Static IR drop             3% of each rail (estimate)                             sign-off IR check
+Outline                    1.6:1 at 53% starting utilization                      floorplan check
+Pins                       wide ports south in the fetch unit's order, ring west  floorplan check
+Layers                     signals M1 to M7, power on M8 and M9                   floorplan check
+Size                       about 48,000 cells (estimate) and 16 macros            first synthesis
+=========================  =====================================================  =====================
+
+9 Lane Count
+============
+
+``LANES`` is the sizing parameter. The RTL accepts it within 1 to 3. It is set
+to the value whose placed cell count comes nearest 48,000. The counts are
+taken at each lane value from the first synthesis and its placement, and
+the runs table records them with the choice. At about 10,000 cells a lane,
+the estimates are 28,000, 38,000 and 48,000 placed cells for one, two and
+three lanes, so the rule is expected to pick three.
+
+Two lanes already match the fill port, so a third lane adds no throughput.
+It gives each lane four spare cycles between lines, and latency and
+verdict order are the same. One lane would take a line every 8 cycles and
+miss the throughput target.
+
+10 Timing Exceptions
+====================
+
+Each exception in the constraints has a comment right above it that gives
+its reason. This holds for false and multicycle paths, maximum and minimum
+delays, case analysis, disabled arcs and clocks created on inner pins. No
+exception is a blanket over ports, instances or clocks.
+
+The design needs no multicycle or false path inside one clock. One that is
+added later must come with a formal proof or a testbench assertion showing
+that the path is never used in one cycle, and its comment names that proof
+or assertion.
+
+Paths between ``clk`` and ``ring_clk`` are asynchronous. Each direction is
+bounded by ``set_max_delay -ignore_clock_latency`` of 0.889 ns, one period
+of ``clk``, and its hold check is removed by ``set_false_path -hold`` on the
+same paths. The reset inputs are asynchronous too, and the wire from each to
+the first flop of its synchronizer is bounded in the same way, to one
+``clk`` period past the port's outside budget. No full false path or clock
+group is used, because it would remove the bound.
+
+Each held bus (the write command towards ``clk``, the snapshot towards
+``ring_clk``) is launched with its toggle and held until the toggle is
+acknowledged. The receiver captures it behind a two-flop synchronizer, at
+least two periods of its own clock after the launch, so a bound of one
+``clk`` period leaves the bus settled when it is sampled. The crossings use
+three schemes: a two-flop synchronizer on a toggle or a level, a held bus
+qualified by such a toggle, and the reset synchronizer.
+
+``scan_en`` is set by case analysis to 0 in func and to 1 in shift. The
+static strap ``ring_node_id`` is timed as a ring port, and has no exception.
+
+11 Verification
+===============
+
+The specification and a Python reference model (``model/``) come before the
+RTL. The self-checking testbench is written from Cunene-FIC Interface and
+not from the RTL. Its runs are listed in the table below.
+
+==================  ==========================================================
+Run                 Drives
+==================  ==========================================================
+``test=workload``   fills at full rate and a branch every cycle, prints
+                    ``fill_cycles_per_line`` and ``branch_cycles_per_check``,
+                    gives the activity for power
+``test=tamper``     in-window lines with altered data, address or tag,
+                    replayed and spliced lines
+``test=dup``        repeated fill IDs, back to back and with gaps
+``test=enable``     enable requests refused and accepted, traffic during the
+                    key expansion
+``test=ring``       frames of all groups, wrong lengths, reads across a
+                    counter carry
+``test=reload``     a second boot with other tables after a main reset
+``test=resets``     each reset alone and both together at minimum length,
+                    in mid-traffic and in each cycle of a crossing
+``test=random``     random traffic and configuration against the reference
+                    model
+==================  ==========================================================
+
+A run that prints ``fill_latency`` or ``branch_latency`` measures it
+only on requests without contention. Sign-off runs the level
+``cunene_fic`` in the modes func and shift. The project's own scripts cover
+the scan shift simulation through all nine chains, the four-state check after
+reset, the clock report, the Vt mix, the hold-buffer share and the
+floorplan and scan targets.

@@ -1,0 +1,83 @@
+# ==============================================================================
+# make.mk : tool commands of the Cunene-FIC flow
+# ==============================================================================
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS    := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+               $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+               $(KIT_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz     \
+               $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz     \
+               $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib       \
+               $(KIT_LIB_DIR)/fakeram_256x128.lib                          \
+               $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+SYNTHESIS_VERSION   := $(shell gatesyn --version 2>&1 | head -1)
+ROUTER_VERSION      := $(shell laypnr --version 2>&1 | head -1)
+SIMULATOR_VERSION   := $(shell poppy --version 2>&1 | head -1)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTHESIS_SCRIPT := tools/synth.tcl
+
+# $(call synthesize,SDC)
+define synthesize
+	mkdir -p $(LOGS)
+	rm -rf $(BUILD)/1_synth_stages
+	RESULTS_DIR=$(BUILD) LANES=$(LANES) NUM_THREADS=$(NUM_THREADS) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(1) \
+	gatesyn $(SYNTHESIS_SCRIPT) > $(LOGS)/1_synth.log 2>&1 \
+	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	grep -E "FLOW-040|Chip area" $(LOGS)/1_synth.log
+endef
+
+# ------------------------------------------------------------------------------
+# Router
+# ------------------------------------------------------------------------------
+
+# $(call route,SCRIPT,LOG,VARIABLES)
+define route
+	mkdir -p $(LOGS)
+	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(NUM_THREADS) $(3) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(LOGS)/$(2).log $(1) > /dev/null 2>&1 \
+	    || { tail -30 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Simulator
+# ------------------------------------------------------------------------------
+
+# The simulator runs four-state, from the same files and runs as Verilator.
+# $(call simulate,LOG_DIR)
+define simulate
+	scripts/bench_runs.sh $(BENCH_RUNS) $(1) \
+	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence checker
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through a link and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+EQUIVALENCE_DIR := $(shell readlink -f build)/$(DESIGN)/eqcheck
+
+# $(call prove_equivalence,NETLIST,STAGES)
+define prove_equivalence
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(KIT_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt \
+	    -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	python3 scripts/strip_ports.py $(1) $(EQUIVALENCE_DIR)/in/net.v --port scan_out --cell TAPCELL_ASAP7_75t_L
+	cp -r $(2) $(EQUIVALENCE_DIR)/in/stages
+	sed -e 's|@KIT_LIBS@|$(foreach lib,$(KIT_LIBS),'$(lib)',)|' -e 's|,\]|]|' \
+	    -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(NUM_THREADS)|' \
+	    tools/eqcheck/place.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 \
+	    || { tail -20 $(EQUIVALENCE_DIR)/run.log; exit 1; }
+	grep -h "Verdict" $(EQUIVALENCE_DIR)/run.log
+endef

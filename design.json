@@ -1,0 +1,37 @@
+{
+  "top": "cunene_fic",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",      "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "cunene_fic_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=integrity",
+      "+test=dup_id",
+      "+test=enable",
+      "+test=counters",
+      "+test=ring",
+      "+test=reload",
+      "+test=resets",
+      "+test=cdc",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fic_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/cunene_fic.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

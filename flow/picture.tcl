@@ -1,0 +1,50 @@
+# ==============================================================================
+# picture.tcl : draws a placed DEF to a PNG
+# ==============================================================================
+
+set flow_dir  [file dirname [file normalize [info script]]]
+set root_dir  [file dirname $flow_dir]
+set platform  $::env(FLOW_HOME)/platforms/asap7
+
+set build_dir $root_dir/build/cunene_fic
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build_dir $::env(FLOW_BUILD)
+}
+set def_file $build_dir/3_place_detail.def
+if {[info exists ::env(PICTURE_DEF)]} {
+    set def_file $::env(PICTURE_DEF)
+}
+set png_file [file rootname $def_file].png
+if {[info exists ::env(PICTURE_PNG)]} {
+    set png_file $::env(PICTURE_PNG)
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $def_file
+
+# The display controls exist only in the GUI, which gui::show starts and
+# leaves again once the picture is drawn.
+proc draw_picture {png_file} {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    gui::set_display_controls "Layers/V7" visible false
+    gui::set_display_controls "Layers/V8" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -resolution 0.2 $png_file
+}
+
+gui::show "draw_picture $png_file" false
+puts "Wrote $png_file"

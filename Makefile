@@ -3,7 +3,7 @@
 # ==============================================================================
 
 DESIGN      := cunene_fic
-LANES       ?= 2
+LANES       ?= $(shell sed -n "s/.*parameter int LANES *= *\([0-9]\).*/\1/p" rtl/cunene_fic.sv)
 NUM_THREADS ?= 8
 
 BUILD   := build/$(DESIGN)

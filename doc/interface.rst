@@ -338,6 +338,12 @@ and both clocks must run during either reset. Each reset must be held low
 for at least 4 ``ring_clk`` cycles (40 ns). This covers the synchronizer in
 each domain and the clearing of both handshakes from either side.
 
+At power-up both resets must be applied, together or one after the other,
+before any traffic. Until a domain has been reset once, its state is
+undefined, and a ring domain that was never reset can pass a random write
+command to the main domain. A reset of one domain alone, as described below,
+is defined only once both domains have been reset.
+
 A main reset (``rst_n`` alone) does the following:
 
 * ``fill_ready`` and ``br_ready`` fall one cycle before the logic behind

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : checks run on every landing
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${NUM_THREADS:-8}
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "    pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "    FAIL ($((SECONDS - start)) s), last lines of $LOG_DIR/$name.log:"
+    tail -25 "$LOG_DIR/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# signoff exits 1 on FAIL and 2 on ERROR; PARTIAL and OPEN exit 0
+signoff_step() {
+  local out=$1
+  shift
+  signoff run signoff/cunene_fic.toml "$@" --out "$out"
+}
+
+# Model and project checks
+step model        python3 -m unittest discover -s model -p 'test_*.py'
+step gf_kat       python3 tests/check_gf_kat.py
+step floorplan_bad python3 tests/cases/floorplan_pin_moved.py
+
+# Function on the RTL
+step function     signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+
+# Flow through placement
+step place        make place NUM_THREADS="$THREADS"
+step floorplan    make floorplan-check
+step equivalence  make equivalence NUM_THREADS="$THREADS"
+step early        signoff_step build/signoff/early --early build/cunene_fic/3_place_detail.def
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -14,7 +14,7 @@ CONFIG  := signoff/$(DESIGN).toml
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
-TB_FILES    := $(sort $(wildcard tb/*.sv))
+TB_FILES    := tb/cunene_fic_tb.sv
 SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC    := constraints/$(DESIGN).func.sdc
 
@@ -27,9 +27,11 @@ STAMP := python3 scripts/stamp.py
 include tools/make.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early bench sim sim-verilator sim-simulator clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final gds equivalence early bench \
+        clock-report vt-mix floorplan-check scan-shift four-state picture signoff handoff \
+        sim sim-verilator sim-simulator clean FORCE
 
-all: place
+all: gds
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -76,6 +78,54 @@ floorplan: $(BUILD)/2_floorplan.def
 place:     $(BUILD)/3_place_detail.def
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+
+# The routed database that is finished: 5_route, or 5_2_eco after an ECO round.
+FINAL_FROM ?= 5_route
+
+CTS_SCRIPTS    := flow/cts.tcl
+ROUTE_SCRIPTS  := flow/route.tcl
+ECO_SCRIPTS    := flow/eco.tcl
+FINAL_SCRIPTS  := flow/finish.tcl scripts/merge_gds.py
+
+$(STAMPS)/cts.sha: $(BUILD)/3_place_detail.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "$(CTS_VARIABLES)" $< $(CTS_SCRIPTS) $(SDC_FILES) tools/make.mk
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(STAMPS)/cts.sha
+	$(call route,flow/cts.tcl,4_cts,$(CTS_VARIABLES))
+
+$(STAMPS)/route.sha: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "$(ROUTE_VARIABLES)" $< $(ROUTE_SCRIPTS) $(SDC_FILES) tools/make.mk
+
+# The stage fails after writing its files when the router leaves markers, and
+# make then removes them. Run the script by hand to look at such a route.
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.sha
+	$(call route,flow/route.tcl,5_route,$(ROUTE_VARIABLES))
+
+$(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "$(ECO_VARIABLES)" $< $(ECO_SCRIPTS) $(SDC_FILES) tools/make.mk
+
+$(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.def &: $(STAMPS)/eco.sha
+	$(call route,flow/eco.tcl,5_2_eco,$(ECO_VARIABLES))
+
+$(STAMPS)/final.sha: $(BUILD)/$(FINAL_FROM).odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "FINAL_FROM=$(FINAL_FROM)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=$(FINAL_FROM) $(FINAL_VARIABLES))
+
+# The global route alone, to judge congestion and timing before detailed routing
+global-route: $(BUILD)/4_cts.odb
+	$(call route,flow/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1 $(ROUTE_VARIABLES))
+
+cts:   $(BUILD)/4_cts.def
+route: $(BUILD)/5_route.def
+eco:   $(BUILD)/5_2_eco.def
+final: $(BUILD)/6_final.def $(BUILD)/6_final.v
+gds:   $(BUILD)/6_final.gds
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
@@ -83,6 +133,31 @@ place:     $(BUILD)/3_place_detail.def
 # functional mode against the RTL.
 equivalence: $(BUILD)/3_place_detail.v $(BUILD)/1_synth.v
 	$(call prove_equivalence,$(BUILD)/3_place_detail.v,$(BUILD)/1_synth_stages)
+
+# ------------------------------------------------------------------------------
+# Project checks of the layout
+# ------------------------------------------------------------------------------
+
+clock-report: $(BUILD)/6_final.def
+	$(call clock_report,$<)
+
+vt-mix: $(BUILD)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+floorplan-check: $(BUILD)/2_floorplan.def $(BUILD)/3_place_detail.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place_detail.def
+
+# A missing script is a failed check, not a skipped one.
+scan-shift: $(BUILD)/6_final.v
+	@test -x scripts/scan_shift.sh || { echo "scan shift: scripts/scan_shift.sh is missing"; exit 1; }
+	scripts/scan_shift.sh
+
+four-state: $(BUILD)/6_final.v
+	@test -x scripts/four_state.sh || { echo "four-state check: scripts/four_state.sh is missing"; exit 1; }
+	scripts/four_state.sh
+
+picture: $(BUILD)/6_final.def
+	$(call draw_picture,$<,doc/layout.png,800)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -94,6 +169,48 @@ early: $(BUILD)/3_place_detail.def
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF)/bench
+
+# The whole sign-off starts from an empty build folder. Every check runs even
+# after one has failed, and the target fails if any of them did.
+SIGNOFF_CHECKS := clock-report vt-mix floorplan-check scan-shift four-state
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	@failed=""; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/full || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
+	echo "Sign-off and project checks passed"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(corner).lib)
+
+# One session writes the abstract, netlist, parasitics and constraints, and
+# each timing model has a session of its own, so that no other corner's
+# Liberty is loaded beside it.
+$(HANDOFF)/lef/$(DESIGN).lef: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/handoff.tcl \
+                             flow/pin_table.csv scripts/order_lef_pins.py $(SDC_FILES)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist
+	$(call route,flow/handoff.tcl,7_handoff,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)")
+	python3 scripts/order_lef_pins.py $(HANDOFF)/lef/$(DESIGN).abstract.lef flow/pin_table.csv $@
+	rm $(HANDOFF)/lef/$(DESIGN).abstract.lef
+	cp $(BUILD)/6_final.gds $(HANDOFF)/gds/$(DESIGN).gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/netlist/$(DESIGN).v
+
+$(HANDOFF_MODELS): $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/lef/$(DESIGN).lef
+	$(call route,flow/handoff.tcl,7_handoff_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$*)
+
+handoff: $(HANDOFF)/lef/$(DESIGN).lef $(HANDOFF_MODELS)
+	@find $(HANDOFF) -type f | sort
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -125,6 +242,6 @@ sim-simulator:
 
 # build is a link into the machine's cache, so only its contents go.
 clean:
-	rm -rf $(BUILD) $(SIGNOFF) build/sim
+	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) build/sim
 
 FORCE:

@@ -1,16 +1,38 @@
 {
   "top": "cunene_fic",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk",      "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cunene_fic_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/cunene_fic_tb.sv"
+    ],
     "inc": [],
     "plusargs": [
       "+test=workload",
@@ -25,13 +47,28 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
-    ]
+    ],
+    "data": [
+      "tests/cases/hash_kat.hex"
+    ],
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/fic_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/cunene_fic.func.sdc"]},
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/cunene_fic.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

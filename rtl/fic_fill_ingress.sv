@@ -75,15 +75,12 @@ module fic_fill_ingress #(
   // Ready prediction
   // --------------------------------------------------------------------------
 
-  // fill_ready_next in cycle t decides the beat that arrives in cycle t+2,
-  // and whether a beat arrives in t+1 is not known yet. A lane whose line
-  // is complete and which has issued six operands issues its last one
-  // within two cycles, so it can take a first beat in t+2.
-  // After a third beat the next beat may be the fourth or a first beat,
-  // so ready must stay high. With two lanes or more the next lane is then
-  // always free (assertion below). A single lane never is, so there ready
-  // toggles until the fourth beat has come, and a fourth beat that comes
-  // late can see ready low.
+  // fill_ready_next in cycle t governs a beat that arrives in t+2, before
+  // the beat of t+1 is known. A lane that holds all four beats and has
+  // issued six operands is free by t+2. After a third beat the next beat
+  // may be the fourth or a first beat, so ready must stay high, and with two
+  // lanes or more the next lane is then always free (assertion below). A
+  // single lane is not, so there ready alternates until the fourth beat.
   assign next_lane_free = |(next_lane & lane_draining);
 
   if (LANES == 1) begin : g_one_lane_ready

@@ -74,9 +74,10 @@ module fic_hash_lane #(
   // Line buffer
   // --------------------------------------------------------------------------
 
-  // Chunk k sits in slot k. A new line may overwrite the slots while the
-  // previous line still reads slot 7, because its first beat comes no
-  // earlier than the cycle of the previous line's last operand.
+  // Chunk k sits in slot k. Slot 7 (c7) is still read when the last product
+  // of a line arrives, STAGES cycles after its last operand. The next line
+  // cannot write it before, because its fourth beat comes 3 or more cycles
+  // after its first beat, which comes no earlier than that last operand.
   always_ff @(posedge gated_clk) begin
     if (beat_valid) begin
       if (beat_first) begin

@@ -63,8 +63,8 @@ module fic_key_powers (
   assign operand_known = {known, 1'b1};
   assign ext_valid     = expanding && issue_step != 3'd7 &&
                          operand_known[source_a] && operand_known[source_b];
-  assign ext_a     = key_power[source_a];
-  assign ext_b     = key_power[source_b];
+  assign ext_a         = key_power[source_a];
+  assign ext_b         = key_power[source_b];
 
   // --------------------------------------------------------------------------
   // Sequence state
@@ -77,7 +77,7 @@ module fic_key_powers (
       issue_step   <= 3'd0;
       capture_step <= 3'd0;
       known        <= '0;
-    end else if (expand_start) begin
+    end else if (expand_start && !expanding) begin
       expanding    <= 1'b1;
       expand_done  <= 1'b0;
       issue_step   <= 3'd0;

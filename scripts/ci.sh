@@ -39,7 +39,6 @@ signoff_step() {
 # Model and project checks
 step model        python3 -m unittest discover -s model -p 'test_*.py'
 step gf_kat       python3 tests/check_gf_kat.py
-step floorplan_bad python3 tests/cases/floorplan_pin_moved.py
 
 # Function on the RTL
 step function     signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
@@ -47,6 +46,7 @@ step function     signoff_step build/signoff/ci_function --only lock,design,benc
 # Flow through placement
 step place        make place NUM_THREADS="$THREADS"
 step floorplan    make floorplan-check
+step floorplan_bad python3 tests/cases/floorplan_pin_moved.py
 step equivalence  make equivalence NUM_THREADS="$THREADS"
 step early        signoff_step build/signoff/early --early build/cunene_fic/3_place_detail.def
 

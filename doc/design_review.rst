@@ -17,25 +17,57 @@ specification was corrected wherever a fix was possible. Cases S1 to S4 come
 from a second review, of the boot, reset and enable rules of Cunene-FIC
 Interface.
 
-The table was entered before any of the tests and runs that it names had
-been made, so the status of every row is open. A row's status changes when
-its run is recorded in the runs table. The bench runs are named by their
-``+test=`` argument, and the other runs are the first synthesis, the first
-placement, the clock report, the floorplan check and the four-state check
-after reset.
+The table was written before any of the tests and runs that it names had
+been made. Its status column now gives the run that covered each row. The
+bench runs are named by their ``+test=`` argument, and the other runs are
+the first synthesis, the first placement, the clock report, the floorplan
+check and the four-state check after reset.
+
+The bench runs, the mutants and the coverage were judged by the sign-off
+command at commit 4fe35da, limited to its lock, design, bench, mutants and
+coverage checks. All five passed, with the results given in the table
+below. The other checks of the command were not part of that run, so its
+verdict was partial.
+
+================  ====================  ============================================
+Check             Limit                 Result
+================  ====================  ============================================
+lock              --                    2 of 2 items, the locked limits file
+                                        unchanged
+design            --                    14 of 14 items, 12 bench runs
+bench             every item            16 of 16 items: the twelve runs
+                                        (``test=random`` with seeds 1, 2 and 3), the
+                                        single ``dut`` instance, both clock periods
+                                        and the reset
+mutants, all      85%                   30 of 30 caught (100%), one more proved
+                                        equivalent
+mutants, control  70%                   19 of 20 caught (95%), three more proved
+                                        equivalent, two set aside by the command's
+                                        rule (RAM idle pins, unused reads, word
+                                        order or scan mode), survivor 92 (case M1)
+coverage          90% of lines and of   lines 500 of 500 and branches 210 of 210
+                  branches              (100%)
+================  ====================  ============================================
+
+The first synthesis at each lane count and the first placement are recorded
+in Run 001: Three Lanes at Placement. The clock report, the floorplan
+check, the four-state check and the sign-off placement check, which
+includes the tap distance, ran on the layout of Run 004: Port Nets, Scan
+Enable and M6 Pads, and all passed there. That layout was built from the
+RTL of commit 4fe35da.
 
 2 Findings
 ==========
 
 The findings and their cover are given in the table below.
 
-====  ========  ==============================  ==============================  ==================  ======
-Case  Severity  Failing case                    Fix, or reason for none         Covered by          Status
-====  ========  ==============================  ==============================  ==================  ======
-R1    high      The platform's SRAM model ORs   After each main reset the       ``test=reload``,    open
-                each write into the old word    block writes zero into all 16   four-state check
-                and starts unknown. Bitmap      banks in 256 cycles before it
-                word 0 written as 0x1 keeps 63  takes table writes. The macros
+====  ========  ==============================  ==============================  ========================  ========================
+Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
+====  ========  ==============================  ==============================  ========================  ========================
+R1    high      The platform's SRAM model ORs   After each main reset the       ``test=reload`` (a        ``test=reload`` passed,
+                each write into the old word    block writes zero into all 16   reload with other tags    sign-off run at 4fe35da.
+                and starts unknown. Bitmap      banks in 256 cycles before it   after a main reset),      Four-state check passed,
+                word 0 written as 0x1 keeps 63  takes table writes. The macros  four-state check          Run 004.
                 unknown bits, so an illegal     are simulated with the
                 branch to slot 1 gives an       project's own models, which
                 unknown verdict. A reload       replace the word as the macro
@@ -43,119 +75,118 @@ R1    high      The platform's SRAM model ORs   After each main reset the       
                 tags over old ones and aborts
                 good lines.
 
-R2    high      Lines A, B, C and D with fill   A count of lines in flight for  ``test=dup`` (four  open
-                ID 3 start at cycles 0, 4, 8    each ID, and a duplicate flag   lines of one ID
-                and 16. With one busy bit per   that travels with the line.     back to back, and
-                ID, the verdict of A clears                                     with gaps)
+R2    high      Lines A, B, C and D with fill   A count of lines in flight for  ``test=dup_id`` (four     passed, sign-off run at
+                ID 3 start at cycles 0, 4, 8    each ID, and a duplicate flag   lines of one ID back to   4fe35da
+                and 16. With one busy bit per   that travels with the line.     back, and starts at 0,
+                ID, the verdict of A clears                                     4, 8 and 16)
                 the bit at cycle 13, and D
                 passes although B and C are
                 still in flight.
 
-R3    high      A bank gate of drive 1 on the   Bank gates are ICGx5, and the   clock report (slew  open
-                25 fF SRAM clock pin gives 209  tree counts the gate as one of  and arrival at
-                ps of slew at TT, against the   its stages.                     each SRAM clock
-                60 ps allowed at a clock pin,                                   pin)
+R3    high      A bank gate of drive 1 on the   Bank gates are ICGx5, and the   clock report (slew and    passed, Run 004 (largest
+                25 fF SRAM clock pin gives 209  tree counts the gate as one of  arrival at each SRAM      SRAM clock slew 34.5 ps
+                ps of slew at TT, against the   its stages.                     clock pin)                at TT, 51.9 ps at SS)
+                60 ps allowed at a clock pin,
                 and 158 ps of delay at SS.
 
-R4    medium    A synchronous reset cannot      Each gate enable includes its   four-state check    open
-                clear registers behind a        domain's synchronous reset.     (key, window base,
-                closed gate. After a boot with                                  lane state),
-                key K, a main reset leaves the                                  ``test=enable``
-                key gate closed and K                                           (main reset, then
-                survives, so a later enable                                     an enable with no
-                with no key write expands the                                   key write)
+R4    medium    A synchronous reset cannot      Each gate enable includes its   four-state check (key,    ``test=enable`` passed,
+                clear registers behind a        domain's synchronous reset.     window base, lane         sign-off run at 4fe35da.
+                closed gate. After a boot with                                  state), ``test=enable``   Four-state check passed,
+                key K, a main reset leaves the                                  (a main reset, then an    Run 004.
+                key gate closed and K                                           enable with no key
+                survives, so a later enable                                     write)
+                with no key write expands the
                 stale key instead of being
                 refused. From a random start
                 the key stays unknown.
 
-R5    medium    The protocol counter steps      The addressed word is copied    ``test=ring`` (a    open
-                from 0x00FF to 0x0100 between   into a read buffer when the     read across a
-                two payload bytes of one read,  index bytes are decoded, and    carry)
+R5    medium    The protocol counter steps      The addressed word is copied    ``test=counters`` (reads  passed, sign-off run at
+                from 0x00FF to 0x0100 between   into a read buffer when the     across counter carries)   4fe35da
+                two payload bytes of one read,  index bytes are decoded, and
                 and the ring reads 0x01FF.      the payload bytes come from
                                                 the buffer.
 
-R6    medium    A ring reset during byte 2 of   After a ring reset the node     ``test=resets`` (a  open
-                a 19-byte tag write leaves an   neither decodes nor forwards    ring reset at each
-                11-byte tail, the length of a   bytes until ``ring_in_valid``   byte of the
-                key write, which can overwrite  has been low for one cycle.     longest frame)
+R6    medium    A ring reset during byte 2 of   After a ring reset the node     ``test=ring`` (a ring     passed, sign-off run at
+                a 19-byte tag write leaves an   neither decodes nor forwards    reset at each of the 19   4fe35da
+                11-byte tail, the length of a   bytes until ``ring_in_valid``   bytes of a tag write)
+                key write, which can overwrite  has been low for one cycle.
                 the key.
 
-R7    medium    The register to register        The budgets of Cunene-FIC       first placement     open
-                budget took only the            Specification, section 7.3,     (timing read
-                uncertainty and OCV off the     include both.                   against the budget
-                period. SDFHx1 at SS takes 66                                   when the
-                ps from clock to output and 25                                  multiplier stage
-                ps of setup, which leaves                                       count is chosen)
-                about 734 ps, or 710 ps across
+R7    medium    The register to register        The budgets of Cunene-FIC       first placement (timing   met in Run 001 (174.41
+                budget took only the            Specification, section 7.3,     read against the budget   ps of worst setup slack
+                uncertainty and OCV off the     include both.                   when the multiplier       at placement, ideal
+                period. SDFHx1 at SS takes 66                                   stage count is chosen)    clocks) and Run 004
+                ps from clock to output and 25                                                            (+108.7 ps at sign-off),
+                ps of setup, which leaves                                                                 so the multiplier keeps
+                about 734 ps, or 710 ps across                                                            two stages
                 the depth.
 
-R8    low       After the enable is set, the    The block is active from the    ``test=enable``     open
-                ready outputs stay low for      end of the expansion. The       (fills and
-                about 25 cycles of key          status shows                    branches offered
-                expansion while the block       ``enable_request`` and          during the
-                reads as enabled, and the       ``active`` apart.               expansion)
-                branch checker stalls although
+R8    low       After the enable is set, the    The block is active from the    ``test=enable`` and       passed, sign-off run at
+                ready outputs stay low for the  end of the expansion. The       ``test=workload`` (fills  4fe35da
+                key expansion while the block   status shows                    and branches offered
+                reads as enabled, and the       ``enable_request`` and          during the expansion)
+                branch checker stalls although  ``active`` apart.
                 it should not stall while
                 enabled.
 
-R9    medium    Two lanes give about 38,000     None to the rule, because the   first synthesis at  open
-                placed cells, so the sizing     lane count is the block's       each lane count,
-                rule picks three, and the       sizing parameter within 1 to    runs table
+R9    medium    Two lanes give about 38,000     None to the rule, because the   first synthesis at each   counts recorded in Run
+                placed cells, so the sizing     lane count is the block's       lane count, placement at  001, ``LANES`` is 3
+                rule picks three, and the       sizing parameter within 1 to    two and three lanes
                 third lane adds no throughput.  3. No throughput is claimed
                                                 for a third lane, and the
                                                 counts that decide are
                                                 recorded.
 
-R10   low       At an even pin pitch ``clk``    The pin table packs the 172     floorplan check     open
-                is pin 173 of 225 and lands at  fill pins west of the middle    (pin sides and
-                about x = 196 of 256 um, which  at a fine pitch, so that        positions)
+R10   low       At an even pin pitch ``clk``    The pin table packs the 172     floorplan check (pin      passed, Run 004
+                is pin 173 of 225 and lands at  fill pins west of the middle    sides and positions)
+                about x = 196 of 256 um, which  at a fine pitch, so that
                 adds about 45 ps of insertion   ``clk`` enters near the
                 delay to the far tag banks.     middle.
 
-R11   low       The fake SRAM Liberty has no    None possible with these        clock report        open
-                internal clock latency, so the  views. The clock report states
-                skew target adds 0 ps for all   that it counts 0 ps from the
+R11   low       The fake SRAM Liberty has no    None possible with these        clock report              passed, Run 004 (0 ps
+                internal clock latency, so the  views. The clock report states                            counted, SRAM figures
+                skew target adds 0 ps for all   that it counts 0 ps from the                              marked as estimates)
                 16 macros.                      typical-only view and marks
                                                 the SRAM skew and hold figures
                                                 as estimates.
 
-S1    high      Ring writes during the table    Key, window base and control    ``test=reload``,    open
-                clear can be lost, and a lost   writes are applied at once,     ``test=enable``
-                window base lets every fill     also during the clear. A table
-                pass.                           write during the clear is held
-                                                until the clear ends. Status
-                                                bit ``clear_done``, zeroed in
-                                                the ring-side snapshot when a
-                                                main reset is seen, tells the
+S1    high      Ring writes during the table    Key, window base and control    ``test=reload`` (key and  passed, sign-off run at
+                clear can be lost, and a lost   writes are applied at once,     base written during the   4fe35da
+                window base lets every fill     also during the clear. A table  clear, a table write
+                pass.                           write during the clear is held  held by the clear and a
+                                                until the clear ends. Status    second one dropped),
+                                                bit ``clear_done``, zeroed in   ``test=enable`` (refused
+                                                the ring-side snapshot when a   during the clear and
+                                                main reset is seen, tells the   without a base)
                                                 loader when to write the
                                                 tables. Enable is refused
                                                 until the base has been
                                                 written and the clear has
                                                 ended.
 
-S2    medium    A main reset in the middle of   A main reset cancels the        ``test=resets`` (a  open
-                a line leaves the fill port     current line and all lines and  main reset at each
-                out of step, and the remaining  branch checks in flight, with   beat of a line,
-                beats are taken as a new line.  no verdict. The source must     then a first beat
-                                                resume with a first beat        in the first cycle
-                                                (Cunene-FIC Interface, section  after it)
+S2    medium    A main reset in the middle of   A main reset cancels the        ``test=resets`` (a main   passed, sign-off run at
+                a line leaves the fill port     current line and all lines and  reset in mid-line with    4fe35da
+                out of step, and the remaining  branch checks in flight, with   valid held high, then
+                beats are taken as a new line.  no verdict. The source must     access in the first
+                                                resume with a first beat        cycle after it)
+                                                (Cunene-FIC Interface, section
                                                 8.2).
 
-S3    medium    A refused enable could lock     A refused enable sets and       ``test=enable``     open
-                the key, and clearing the       locks nothing and counts a
-                enable during traffic was       protocol alarm. Once accepted,
-                undefined.                      the enable stays set until the
+S3    medium    A refused enable could lock     A refused enable sets and       ``test=enable`` (refused  passed, sign-off run at
+                the key, and clearing the       locks nothing and counts a      enables lock nothing,     4fe35da
+                enable during traffic was       protocol alarm. Once accepted,  writes after the enable
+                undefined.                      the enable stays set until the  dropped and counted)
                                                 main reset, and later control
                                                 writes are dropped and counted
                                                 (Cunene-FIC Interface, section
                                                 6.1).
 
-S4    medium    Both ready outputs stayed high  Fixed. The ready registers are  ``test=resets``     open
-                in the first cycle of a main    reset by ``rst_early``, one     (ready sampled in
-                reset, so a beat or a check     flop before ``rst``, so ready   each cycle around
-                could be taken into logic in    is low before the logic enters  the reset)
+S4    medium    Both ready outputs stayed high  Fixed. The ready registers are  ``test=resets`` (ready    passed, sign-off run at
+                in the first cycle of a main    reset by ``rst_early``, one     falls before the logic    4fe35da
+                reset, so a beat or a check     flop before ``rst``, so ready   enters reset)
+                could be taken into logic in    is low before the logic enters
                 reset.                          reset.
-====  ========  ==============================  ==============================  ==================  ======
+====  ========  ==============================  ==============================  ========================  ========================
 
 3 Checked and Found Sound
 =========================
@@ -186,16 +217,17 @@ SRAM hold                              about one hold buffer a pin, under the
 4 Points Found After the Review
 ===============================
 
-The points in the table below were found while the sizes and margins of the
-specification were derived. They were not part of the review and are open
-until the runs named cover them.
+The points in the table below were found after the review. P1 and P2 came
+up while the sizes and margins of the specification were derived, V1 and
+M1 came from the runs, and W1 and W2 from reading the RTL. A weakness that
+has no fix is listed with its reason and stays in the table.
 
-====  ========  ==============================  ==============================  ==================  ======
-Case  Severity  Failing case                    Fix, or reason for none         Covered by          Status
-====  ========  ==============================  ==============================  ==================  ======
-P1    medium    Rows in the pin channels are    The taps in the channel rows    early sign-off run  open
-                7.2 um wide, shorter than 14    are checked after insertion     (taps), floorplan
-                um. The stock tap insertion     and added where they are        check
+====  ========  ==============================  ==============================  ========================  ========================
+Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
+====  ========  ==============================  ==============================  ========================  ========================
+P1    medium    Rows in the pin channels are    The taps in the channel rows    sign-off placement check  passed, Run 004 (both
+                7.2 um wide, shorter than 14    are checked after insertion     (taps), floorplan check   checks)
+                um. The stock tap insertion     and added where they are
                 can leave such rows beside a    missing (Cunene-FIC
                 macro without taps, which       Specification, section 7.2).
                 leaves a cell placed there
@@ -203,14 +235,56 @@ P1    medium    Rows in the pin channels are    The taps in the channel rows    
                 against the 30 um tap
                 distance.
 
-P2    medium    Each SRAM input needs 50 ps of  The registers that drive a      clock report        open
-                hold at all corners. If the     bank sit beside its gate        (hold-buffer share
-                bank gate puts the macro clock  (Cunene-FIC Specification,      by macro group),
-                well after the clock of the     section 5.3), so the two        first placement
+P2    medium    Each SRAM input needs 50 ps of  The registers that drive a      clock report              passed, Run 004
+                hold at all corners. If the     bank sit beside its gate        (hold-buffer share by     (hold-buffer share 2.80%
+                bank gate puts the macro clock  (Cunene-FIC Specification,      macro group), first       at each corner, limit
+                well after the clock of the     section 5.3), so the two        placement                 10%)
                 registers that drive it,        clocks leave the tree at one
                 several hold buffers are        point.
                 needed a pin. At about five a
                 pin the 1,696 inputs alone
                 reach the 10% hold-buffer
                 share.
-====  ========  ==============================  ==============================  ==================  ======
+
+V1    medium    The four-state check on the     Cunene-FIC Interface, section   four-state check (the     passed, Run 004 (six
+                placed netlist applied only     8.2 now requires both resets    three power-up orders)    runs judged, the four
+                ``rst_n`` from an unknown       at power-up. The four-state                               one-reset runs not
+                power-up state. The ring side,  check runs main after ring,                               judged)
+                never reset, held an unknown    ring after main and both
+                write request that crossed      together. It still runs the
+                into the main domain, so        two power-up cases with one
+                ``fill_ready`` and              reset only and prints their
+                ``br_ready`` went unknown       results as outside the
+                after the table clear. In       specification.
+                silicon a ring side that was
+                never reset could pass a
+                random write command.
+
+M1    low       Mutant 92 holds                 None, because no port shows     mutants, sign-off run at  survives, listed
+                ``payload_offset < 5'd16`` at   the mutant, so no test at the   4fe35da
+                1 in the write assembly of      ports can kill it. The bound
+                ``fic_ring_node`` (line 190,    only keeps the bytes of an
+                ``u_ring_node.assemble``) and   over-long write frame out of
+                survives the twelve bench       the assembly buffer. Such a
+                runs.                           frame is dropped, and every
+                                                byte that a command uses is
+                                                written by its own frame.
+                                                Listed as a weakness with no
+                                                design change.
+
+W1    low       The RTL assertions in           None. Only a run from a random  none                      listed
+                ``fic_fill_ingress``,           start can show it, and the
+                ``fic_hash_lane`` and           sign-off runs from random
+                ``fic_verdict_tracker`` are     starts use netlists, which
+                disabled only by ``rst``. From  have no assertions.
+                a random start they can fire
+                in the cycles before the reset
+                synchronizer has acted.
+
+W2    low       With ``LANES`` = 1,             None, because ``LANES`` is 3    none                      not built
+                ``fill_ready`` would alternate  and one lane is not built.
+                before a late fourth beat,
+                unlike the rule of Cunene-FIC
+                Interface, section 3.1 for two
+                lanes or more.
+====  ========  ==============================  ==============================  ========================  ========================

@@ -18,8 +18,9 @@ and delivered as the views listed in section 2. Its ports and behaviour are
 specified in Cunene-FIC Interface, and its floorplan and clocking in
 Cunene-FIC Specification.
 
-No view has been built yet, so no figure in these notes has been measured.
-Section 9 lists the figures that will stay estimates after the views exist.
+The figures in these notes are derived, and the measured ones are recorded
+with the runs. Section 9 lists the figures that stay estimates after the
+views exist.
 
 2 Views
 =======
@@ -207,23 +208,21 @@ The static IR drop of the block is held within 3% of the supply, 21 mV at
 0.7 V, measured from its M9 pins. The drop in the chip grid up to those
 pins adds to it, so the chip's own share must be budgeted at the chip
 level. The macros take 64 mW at full access rate (5 mW for each tag macro
-and 3 mW for each bitmap macro), an estimate. The logic power will come
-from the workload run, which has not been run yet.
+and 3 mW for each bitmap macro), an estimate. The logic power is measured
+at sign-off on the activity of the workload run and is recorded with the
+runs.
 
 9 Estimates
 ===========
 
 The figures in the table below are estimates. Those that rest on the
 typical-only SRAM views stay estimates after the views are built, and the
-reports mark them so.
+reports mark them so. The placed cell count and the core size, estimated
+here before, are measured in Run 001: Three Lanes at Placement.
 
 ==============================  ====================  ========================
 Figure                          Value                 Rests on
 ==============================  ====================  ========================
-Standard cells, placed          about 48,000          cells a lane, until the
-                                                      first placement
-Core                            256 x 160 um          cell area, until the
-                                                      first synthesis
 SRAM read, setup and hold       218 ps, 50 ps, 50 ps  typical-only SRAM views
 Macro internal clock latency    0 ps                  none given in the views
 Clock skew and hold at SRAMs    clock report          the two rows above

@@ -78,13 +78,10 @@ the other three beats. Beat b (0 to 3) carries chunk 2b in bits 63:0 and
 chunk 2b+1 in bits 127:64. The source never interleaves the beats of two
 lines, and it may hold ``fill_valid`` low between any two beats.
 
-``fill_ready`` is low only in these cases:
-
-* during a main reset and until the block is active (section 7),
-* before a first beat, while the lane that takes the next line is busy.
-
-Once a first beat is taken, ``fill_ready`` stays high until the fourth beat
-of that line has been taken.
+``fill_ready`` is low during a main reset and until the block is active
+(section 7). With ``LANES`` of 2 or more (section 3.5) it is high whenever
+the block is active, because the lane that takes the next line is always
+free by the time its first beat can arrive.
 
 3.2 Hash
 --------
@@ -138,13 +135,16 @@ there is no back-pressure. Two fill verdicts are at least four cycles apart.
 --------------------------
 
 Fill latency L is the number of cycles from the edge that takes the fourth
-beat to the first edge at which ``fill_verdict_valid`` is high for that line.
-With the four beats taken on consecutive edges and no wait for a lane, L is
-fixed at the design value of section 9 and is at most 14. When the beats
-have gaps, L from the fourth beat is never larger than this.
+beat to the first edge at which ``fill_verdict_valid`` is sampled high for
+that line. L counts the edge at which the output is sampled valid and not
+the edge that takes the input, so a path of N register stages from the
+input pins to the output pins gives L = N. With the four beats taken on
+consecutive edges, L is fixed at the design value of section 9 and is at
+most 14. When the beats have gaps, L from the fourth beat is never larger
+than this.
 
 With ``fill_valid`` held high, a line is taken every 4 cycles (18 GB/s at
-1.125 GHz). The block has ``LANES`` hash lanes (section 9), each taking
+1.125 GHz). The block has ``LANES`` hash lanes, three as built, each taking
 one line every 8 cycles, and lines go to the lanes in turn.
 
 4 Branch Interface
@@ -161,9 +161,9 @@ passes when its bit is 1 and aborts otherwise, and an abort counts a branch
 alarm. A target outside the window passes.
 
 The verdict is presented exactly 4 cycles after the edge that takes the
-check (L = 4), for one cycle, in request order, with the request's
-``br_tag``. Branch checks and fills are independent, and a branch verdict
-and a fill verdict can be presented in the same cycle.
+check (L = 4, counted as in section 3.5), for one cycle, in request order,
+with the request's ``br_tag``. Branch checks and fills are independent, and
+a branch verdict and a fill verdict can be presented in the same cycle.
 
 5 Ring Protocol
 ===============
@@ -173,7 +173,8 @@ and a fill verdict can be presented in the same cycle.
 
 ``ring_out`` and ``ring_out_valid`` repeat ``ring_in`` and ``ring_in_valid``
 one ``ring_clk`` cycle later. The only byte that a node changes is a payload
-byte of a read addressed to it (section 5.4).
+byte of a read addressed to it (section 5.4). ``ring_out`` is 0 whenever
+``ring_out_valid`` is low.
 
 A frame is a run of consecutive valid bytes, ended by a cycle with
 ``ring_in_valid`` low. After a ring reset the node neither forwards nor
@@ -222,9 +223,9 @@ groups 3 and 4, and index values above 2 read zero in group 5.
 
 A frame for this node whose length differs from its group's, or whose
 reserved header bits are not 0, is dropped and counts one protocol alarm,
-also when it has several faults. In a read of the wrong length, the payload
-bytes up to the group's length are still replaced and further bytes pass
-unchanged. Bits 23:22 of a window base write are ignored.
+also when it has several faults. A malformed read for this node is still
+forwarded, but its payload bytes are undefined. Bits 23:22 of a window base
+write are ignored.
 
 5.4 Reads
 ---------
@@ -312,11 +313,12 @@ fall in one cycle, both are counted.
 ==========================
 
 After an accepted enable, the block computes K^2 to K^8 from the key. The
-expansion takes at most 32 cycles. The block is active from its end:
-``fill_ready`` and ``br_ready`` rise, and status bit 1 is set. While the
-expansion runs, both ready outputs stay low, so fills and branches offered
-then are simply not taken. The block stays active until the next main
-reset.
+expansion takes 17 ``clk`` cycles from the cycle in which the enable is
+accepted to its end, within the bound of 32 cycles. The block is active
+from its end: ``fill_ready`` and ``br_ready`` rise, and status bit 1 is set.
+While the expansion runs, both ready outputs stay low, so fills and branches
+offered then are simply not taken. The block stays active until the next
+main reset.
 
 8 Clocks, Crossing and Resets
 =============================
@@ -326,9 +328,10 @@ reset.
 
 Ring writes cross to the main domain as one held command with a toggle
 request and acknowledge, each through a two-flop synchronizer. In the other
-direction, a snapshot of status, window base and counters is refreshed
-continuously by a second handshake. Protocol alarms raised in the ring node
-cross as toggles and are counted in the main domain.
+direction, the status, the window base and the three counters are taken
+in one main-domain cycle as one snapshot, which a second handshake refreshes
+continuously. Protocol alarms raised in the ring node cross as toggles and
+are counted in the main domain.
 
 8.2 Resets
 ----------
@@ -353,7 +356,8 @@ A main reset (``rst_n`` alone) does the following:
   check in flight,
 * the key, the window base, the enable request, the active state and the
   three counters are cleared,
-* a ring write in flight is dropped,
+* a ring write in flight is dropped, and a write that completes during the
+  reset is dropped and counts no alarm,
 * the table clear starts. It writes zero into every word of both tables in
   256 cycles, and sets ``clear_done`` at its end.
 
@@ -379,7 +383,7 @@ Fill latency L, back-to-back beats     11      at most 14
 Branch latency L                       4       at most 6
 Fill cycles per line, full rate        4       at most 4
 Branch cycles per check, full rate     1       at most 1
-Key expansion                          < 32    --
+Key expansion                          17      at most 32
 Table clear                            256     --
 =====================================  ======  ===========
 
@@ -390,7 +394,8 @@ The tag table is eight 256 x 128 macros and the bitmap eight 256 x 64
 macros. Word index bits 10:8 select the bank and bits 7:0 the row. Their
 contents are undefined at power-up, and the table clear makes them zero. A
 write replaces the whole word. A zero bitmap bit aborts, so a cleared table
-fails safe.
+fails safe. The latency of a tag read is internal to the block and is seen
+at the ports only as part of L.
 
 11 Scan
 =======

@@ -18,8 +18,8 @@ each branch target against a legal-entry map. The fetch unit consumes lines
 speculatively and flushes when an abort arrives.
 
 The block is one flat level, ``cunene_fic``, taken from RTL to GDS in ASAP7
-at 1.125 GHz. It contains 16 SRAM macros and about 48,000 standard cells as
-placed, a figure that stays an estimate until the first placement. Ports,
+at 1.125 GHz. It contains 16 SRAM macros and three hash lanes, which bring
+it close to 48,000 standard cells as placed (section 9). Ports,
 ring frames, registers and reset behaviour are specified in Cunene-FIC
 Interface, which is the contract for verification. This document gives the
 implementation behind it: units, memories, clocking, floorplan and the
@@ -44,18 +44,20 @@ in registers. A lane multiplies one term by its power each cycle and XORs
 the product into an accumulator, starting with a·K^8 and ending with c6·K.
 The last chunk c7 is added without a multiply. Eight multiplies at one a
 cycle give one line per lane every eight cycles. The multiplier has no
-feedback path and is pipelined in two stages, or in three if the first
-placement needs it.
+feedback path and is pipelined in two stages. The RTL also has a
+three-stage form, which was not needed, because the first placement met
+timing (Run 001: Three Lanes at Placement).
 
 Lines go to the lanes in turn. A lane takes the next line's first beat in
 the cycle in which it issues the last product of its current line, so two
-lanes sustain one line every four cycles. Lines finish in acceptance order,
-and verdicts return in that order.
+lanes sustain one line every four cycles. The block is built with three
+lanes (section 9). Lines finish in acceptance order, and verdicts return in
+that order.
 
 After the ring has written the key, an accepted enable starts the key
-expansion, which computes K^2 to K^8 on the multiplier of lane 0 in about
-25 cycles. The block is active from the end of the expansion (Cunene-FIC
-Interface, section 7).
+expansion, which computes K^2 to K^8 on the multiplier of lane 0. The
+expansion time and the start of the active state are given in Cunene-FIC
+Interface, section 7.
 
 2.2 Tag table and address binding
 ---------------------------------
@@ -142,9 +144,9 @@ Module                       Function
                              ``rst``
 ===========================  =================================================
 
-The hash lane is the largest unit and is written first. Its multiplier is
-about 4,100 AND and 4,200 XOR gates, so a lane is about 10,000 cells. At
-two lanes the design is estimated at 30,000 logic cells and 38,000 placed.
+The hash lane is the largest unit. Its multiplier is about 4,100 AND and
+4,200 XOR gates, so a lane was estimated at about 10,000 cells. The first
+synthesis gave about 10,400 cells a lane (section 9).
 
 4 Memories
 ==========
@@ -396,9 +398,11 @@ the block from the chip grid.
 
 The figures below are derived from the kit's views and the estimates of
 section 3. No synthesis or placement had been run when they were derived,
-so every figure that rests on the cell count is an estimate. The first
-synthesis and the first placement replace those estimates, and the runs
-table records them.
+so every figure that rests on the cell count is an estimate. The derivation
+was made for two lanes. The block is built with three, and the floorplan
+script recomputes the core from the synthesized area, which brings it near
+the row for 48,000 cells in section 7.1. The measured sizes are recorded
+with the runs.
 
 7.1 Area and outline
 --------------------
@@ -502,9 +506,10 @@ through more than wire and buffers.
 ----------------
 
 Fill latency L counts from the edge that takes the fourth beat to the first
-edge at which ``fill_verdict_valid`` is high. The cycle-by-cycle budget is
-given in the table below, with the first beat taken at edge E0. The steps
-are confirmed when the lane RTL is written.
+edge at which ``fill_verdict_valid`` is sampled high, as defined in
+Cunene-FIC Interface, section 3.5. The cycle-by-cycle budget is given in
+the table below, with the first beat taken at edge E0. Each edge is the one
+that loads the step's registers.
 
 ============================  ==========  ====================================
 Step                          Edges       Note
@@ -513,18 +518,22 @@ Beats taken                   E0 to E3    port register, one beat a cycle
 Line buffer                   E1 to E4    one beat a cycle
 Tag read                      E1 to E5    index, repeater, SRAM, read data,
                                           held in the lane
-Products issued               E2 to E9    one a cycle, a·K^8 first, c6·K last
-Multiplier, second stage      E3 to E10   two-stage multiplier
+Operands issued               E1 to E8    one a cycle, a·K^8 first, c6·K last
+Multiplier, first stage       E2 to E9    partial products in two slices
+Multiplier, second stage      E3 to E10   reduction, product register
 Accumulate                    E4 to E11   c7 joins without a multiply
 Compare                       E12         H against the stored tag
-Verdict                       E13, E14    tracker, then the verdict register
+Verdict                       E13         tracker and verdict register
+Verdict sampled valid         E14         at the ports
 ============================  ==========  ====================================
 
 L is thus E14 - E3 = 11 cycles, against the limit of 14, which leaves
-3 cycles of margin. A third multiplier stage would make L 12, still within
-the limit, and the design value in Cunene-FIC Interface, section 9 would
-change with it. The next line of the same lane is taken at E8 and issues
-its first product at E10, so products follow one a cycle without a gap.
+3 cycles of margin. The bench measured L = 11 in every run that reports it
+(sign-off run at commit 4fe35da). With a third multiplier stage the compare
+would read the accumulator input, so L would stay 11. With two lanes, the
+next line of a lane would be taken at E8 and its operands would follow
+those of the line before without a gap. With three lanes each lane has four
+cycles to spare.
 
 7.5 Branch latency
 ------------------
@@ -536,17 +545,20 @@ the table below, with the check taken at edge E0.
 Edge    Register                      Logic before it
 ======  ============================  ========================================
 E0      port register                 at the south pins
-E1      address repeater              wire across the depth to the banks
-E2      SRAM read                     bank enable from slot 16:14, row 13:6
-E3      read data register            218 ps read, in the channel
-E4      verdict register              bank select by slot 16:14, bit select
+E1      bank request, beside the      window test, bank enable from slot
+        bank                          16:14, row 13:6, wire across the depth
+E2      SRAM output register          none, the macro's own read
+E3      verdict register              bank select by slot 16:14, bit select
                                       by slot 5:0, wire back to the pins
+E4      verdict sampled valid         at the ports
 ======  ============================  ========================================
 
-The bank and bit select and the wire back across the depth share the
-710 ps of E4. If the first placement shows that stage failing, one more
-register can be added within the limit, and the design value in Cunene-FIC
-Interface, section 9 then changes to 5.
+The macro's output register serves as the read data register. The bank and
+bit select and the wire back across the depth thus share the 570 ps of the
+SRAM-to-register budget (section 7.3). The first placement met setup with
+ideal clocks (Run 001: Three Lanes at Placement), so no register was added.
+One more register would stay within the limit and make the design value in
+Cunene-FIC Interface, section 9, equal to 5.
 
 7.6 Throughput
 --------------
@@ -590,10 +602,11 @@ Hold-buffer share limit         10%             about 5 buffers a pin, if
 ==============================  ==============  ==============================
 
 The full access rate is pessimistic for the tag table, which is read once
-every 4 cycles at most. The logic power comes from the workload run, which
-has not been run yet. The 3% is measured from the block's M9 pins, and the
-drop in the chip grid above them adds to it (see Cunene-FIC Integration
-Notes, section 8).
+every 4 cycles at most. The logic power is not derived here. It comes from
+the sign-off power check, which takes the activity of the workload run on
+the final netlist, and the figure is recorded with the runs. The 3% is
+measured from the block's M9 pins, and the drop in the chip grid above them
+adds to it (see Cunene-FIC Integration Notes, section 8).
 
 8 Targets
 =========
@@ -626,18 +639,28 @@ Static IR drop             3% of each rail (estimate)                           
 Outline                    1.6:1 at 53% starting utilization                      floorplan check
 Pins                       wide ports south in the fetch unit's order, ring west  floorplan check
 Layers                     signals M1 to M7, power on M8 and M9                   floorplan check
-Size                       about 48,000 cells (estimate) and 16 macros            first synthesis
+Size                       about 48,000 placed cells and 16 macros                placement, section 9
 =========================  =====================================================  =====================
 
 9 Lane Count
 ============
 
-``LANES`` is the sizing parameter. The RTL accepts it within 1 to 3. It is set
-to the value whose placed cell count comes nearest 48,000. The counts are
-taken at each lane value from the first synthesis and its placement, and
-the runs table records them with the choice. At about 10,000 cells a lane,
-the estimates are 28,000, 38,000 and 48,000 placed cells for one, two and
-three lanes, so the rule is expected to pick three.
+``LANES`` is the sizing parameter. The RTL accepts it within 1 to 3, and it
+is set to the value whose placed cell count comes nearest 48,000. The
+counts of the first synthesis at each lane value, and of the placement at
+two lanes, are given in the table below.
+
+=====  =================  ================
+Lanes  Synthesized cells  Placed instances
+=====  =================  ================
+1      19,518             not placed
+2      30,093             36,930
+3      40,306             in Run 001
+=====  =================  ================
+
+A lane adds about 10,400 cells. Two lanes fall 11,070 instances short of
+48,000. The placed count at three lanes comes nearer and is recorded in
+Run 001: Three Lanes at Placement, so ``LANES`` is 3.
 
 Two lanes already match the fill port, so a third lane adds no throughput.
 It gives each lane four spare cycles between lines, and latency and
@@ -686,26 +709,45 @@ not from the RTL. Its runs are listed in the table below.
 ==================  ==========================================================
 Run                 Drives
 ==================  ==========================================================
-``test=workload``   fills at full rate and a branch every cycle, prints
+``test=workload``   fills at full rate and a branch every cycle, both offered
+                    through the key expansion, prints
                     ``fill_cycles_per_line`` and ``branch_cycles_per_check``,
                     gives the activity for power
-``test=tamper``     in-window lines with altered data, address or tag,
-                    replayed and spliced lines
-``test=dup``        repeated fill IDs, back to back and with gaps
-``test=enable``     enable requests refused and accepted, traffic during the
-                    key expansion
-``test=ring``       frames of all groups, wrong lengths, reads across a
-                    counter carry
-``test=reload``     a second boot with other tables after a main reset
-``test=resets``     each reset alone and both together at minimum length,
-                    in mid-traffic and in each cycle of a crossing
-``test=random``     random traffic and configuration against the reference
-                    model
+``test=integrity``  tampered, replayed and spliced lines, lines and targets
+                    just outside the window, every slot of 12 bitmap words,
+                    gaps between beats
+``test=dup_id``     four lines of one ID back to back, starts at 0, 4, 8
+                    and 16, first beats on both sides of an earlier line's
+                    end
+``test=enable``     enables refused during the clear, without a base and
+                    with a zero key, with nothing locked, writes after the
+                    enable dropped and counted, a main reset and then an
+                    enable with no key write
+``test=counters``   reads across counter carries, saturation of the branch
+                    counter, clearing by a main reset
+``test=ring``       frames for other nodes, wrong lengths, reserved bits and
+                    groups, a ring reset at each of the 19 bytes of a tag
+                    write, a frame in the first cycle after a ring reset
+``test=reload``     key and base written during the clear and applied at
+                    once, a table write held by the clear and a second one
+                    dropped, a reload with other tags after a main reset
+``test=resets``     a main reset in mid-line with valid held high, a ring
+                    reset in mid-traffic, both resets at minimum length,
+                    access in the first cycle after each
+``test=cdc``        a main reset at 31 offsets and a ring reset at 11
+                    offsets around a window base write, which must take
+                    effect whole or not at all
+``test=random``     mixed traffic and ring accesses against the
+                    scoreboard, with seeds 1, 2 and 3
 ==================  ==========================================================
 
 A run that prints ``fill_latency`` or ``branch_latency`` measures it
-only on requests without contention. Sign-off runs the level
-``cunene_fic`` in the modes func and shift. The project's own scripts cover
-the scan shift simulation through all nine chains, the four-state check after
-reset, the clock report, the Vt mix, the hold-buffer share and the
-floorplan and scan targets.
+only on requests without contention. All twelve runs passed in the
+sign-off run at commit 4fe35da (Cunene-FIC Design Review, section 1).
+Sign-off runs the level ``cunene_fic`` in the modes func and shift. The
+project's own scripts cover the scan shift simulation through all nine
+chains, the four-state check after reset, the clock report, the Vt mix, the
+hold-buffer share and the floorplan and scan targets. The four-state check
+starts from an unknown state and applies both resets in the orders that
+Cunene-FIC Interface, section 8.2 allows (Cunene-FIC Design Review,
+case V1).

@@ -130,6 +130,8 @@ verdict is abort.
 Verdicts are presented in the order in which the lines were accepted. Each
 verdict is valid for exactly one cycle (``fill_verdict_valid`` high), and
 there is no back-pressure. Two fill verdicts are at least four cycles apart.
+Between verdicts, ``fill_verdict_pass`` and ``fill_verdict_id`` hold the
+values of the last verdict, and a main reset sets both to 0.
 
 3.5 Latency and throughput
 --------------------------
@@ -162,7 +164,9 @@ alarm. A target outside the window passes.
 
 The verdict is presented exactly 4 cycles after the edge that takes the
 check (L = 4, counted as in section 3.5), for one cycle, in request order,
-with the request's ``br_tag``. Branch checks and fills are independent, and
+with the request's ``br_tag``. Between verdicts, ``br_verdict_pass`` and
+``br_verdict_tag`` hold the last verdict's values, and a main reset sets both
+to 0. Branch checks and fills are independent, and
 a branch verdict and a fill verdict can be presented in the same cycle.
 
 5 Ring Protocol

@@ -45,6 +45,32 @@ define route
 	    || { tail -30 $(LOGS)/$(2).log; exit 1; }
 endef
 
+# Settings of the stages after placement, passed to their scripts
+CTS_VARIABLES   ?=
+ROUTE_VARIABLES ?=
+ECO_VARIABLES   ?=
+PYTHON_EXE      ?= python3
+FINAL_VARIABLES := PYTHON_EXE=$(PYTHON_EXE)
+
+# ------------------------------------------------------------------------------
+# Open tools
+# ------------------------------------------------------------------------------
+
+# The clock report and the picture read the DEF in OpenROAD, which cannot
+# read the router's databases.
+# $(call clock_report,DEF)
+define clock_report
+	CLOCK_REPORT_DEF=$(1) CLOCK_REPORT_WORK=$(BUILD) \
+	openroad -exit -no_init -no_splash scripts/clock_report.tcl
+endef
+
+# $(call draw_picture,DEF,PNG,WIDTH)
+define draw_picture
+	PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/picture.log; exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Simulator
 # ------------------------------------------------------------------------------
@@ -55,6 +81,10 @@ define simulate
 	scripts/bench_runs.sh $(BENCH_RUNS) $(1) \
 	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)
 endef
+
+# The scan shift and four-state scripts take the simulator's command line
+# from SIMULATOR: four states, with the cells' timing paths and checks off.
+GATE_SIMULATOR := poppy sim --timescale 1ns/1ps --seed 1 -nospecify
 
 # ------------------------------------------------------------------------------
 # Equivalence checker

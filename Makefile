@@ -150,11 +150,11 @@ floorplan-check: $(BUILD)/2_floorplan.def $(BUILD)/3_place_detail.def
 # A missing script is a failed check, not a skipped one.
 scan-shift: $(BUILD)/6_final.v
 	@test -x scripts/scan_shift.sh || { echo "scan shift: scripts/scan_shift.sh is missing"; exit 1; }
-	scripts/scan_shift.sh
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $< $(BUILD)/3_place_global.scan.rpt
 
 four-state: $(BUILD)/6_final.v
 	@test -x scripts/four_state.sh || { echo "four-state check: scripts/four_state.sh is missing"; exit 1; }
-	scripts/four_state.sh
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh $<
 
 picture: $(BUILD)/6_final.def
 	$(call draw_picture,$<,doc/layout.png,800)
@@ -171,8 +171,11 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF)/bench
 
 # The whole sign-off starts from an empty build folder. Every check runs even
-# after one has failed, and the target fails if any of them did.
+# after one has failed, and the target fails if any of them did. The layout
+# is held with -o, so that a source edited during the run cannot rebuild it
+# under the project checks.
 SIGNOFF_CHECKS := clock-report vt-mix floorplan-check scan-shift four-state
+HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 6_final.v,-o $(BUILD)/$(file))
 
 signoff:
 	$(MAKE) clean
@@ -180,7 +183,7 @@ signoff:
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/full || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
 	echo "Sign-off and project checks passed"

@@ -9,6 +9,11 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Liberty limits stop at cell pins, so a port edge has no bound of its own.
+# Outputs are held to 100 ps into the board load, which leaves repair a
+# target and the receiver a clean edge.
+set_max_transition 100 [all_outputs]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05

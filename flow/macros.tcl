@@ -82,6 +82,13 @@ set band_x0        [expr {$core_x0 + ($core_x1 - $core_x0 - $band_w) / 2}]
 # on M4 tracks.
 set band_y0        [expr {0.048 * floor(($core_y1 - $tag_h) / 0.048)}]
 
+# The bitmap tiers stand macro_tier_gap apart, because rd_out[0] of an upper
+# bank lies 0.048 um above its bottom edge and the lower bank's M4 blockage
+# is wide metal, which wants 0.072 um of space. The gap keeps the M4 pitch.
+if {abs($macro_tier_gap / 0.048 - round($macro_tier_gap / 0.048)) > 1e-6} {
+    error "macros: tier gap $macro_tier_gap um is off the 0.048 um M4 pitch"
+}
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -100,7 +107,7 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     } else {
         set first [expr {4 * ($pair - 4)}]
         for {set tier 0} {$tier < 2} {incr tier} {
-            set y [expr {$band_y0 + $tier * $bit_h}]
+            set y [expr {$band_y0 + $tag_h - (2 - $tier) * $bit_h - (1 - $tier) * $macro_tier_gap}]
             place_bank [dict get $banks(bitmap) [expr {$first + 2 * $tier}]]     $west_x $y MY
             place_bank [dict get $banks(bitmap) [expr {$first + 2 * $tier + 1}]] $east_x $y R0
         }

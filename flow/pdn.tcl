@@ -36,8 +36,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The mesh reaches M5 through stacked vias. Their cuts are spread to 0.114 um,
 # because the default arrays above M6 break the kit deck's V6 to V8 spacing
-# rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# rules. Each stack keeps three rows of cuts, because its M6 pad follows the
+# array and the deck allows M6 no taller than 0.64 um (M6.W.2), where a full
+# array under the 1.6 um M8 strap leaves a 1.536 um pad.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 3
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------

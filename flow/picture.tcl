@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : draws a placed DEF to a PNG
+# picture.tcl : draws a placed or routed DEF to a PNG
 # ==============================================================================
 
 set flow_dir  [file dirname [file normalize [info script]]]
@@ -43,7 +43,11 @@ proc draw_picture {png_file} {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -resolution 0.2 $png_file
+    if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} {
+        save_image -width $::env(PICTURE_WIDTH) $png_file
+    } else {
+        save_image -resolution 0.2 $png_file
+    }
 }
 
 gui::show "draw_picture $png_file" false

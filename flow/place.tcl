@@ -112,8 +112,25 @@ if {$place_stage eq "global"} {
     # Repair and detailed placement
     # --------------------------------------------------------------------------
 
+    # Ports get buffers only now, because stitching moves each scan_out
+    # port onto the last flop of its chain. Each net between a port and its
+    # buffer is held, or repair can rebuild logic straight onto the port.
+    buffer_ports -inputs -outputs
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            $net setDoNotTouch 1
+        }
+    }
+
+    # The functional case analysis holds scan_en constant, which hides the
+    # slew of its buffer tree from repair, so it is lifted for repair_design.
     estimate_parasitics -placement
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    read_sdc $sdc_file
     repair_timing -setup
     detailed_placement
     optimize_mirroring

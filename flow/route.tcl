@@ -41,7 +41,8 @@ foreach {corner name} {slow SS fast FF} {
 
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc [setting FLOW_SDC $root_dir/constraints/cunene_fic.func.sdc]
+set sdc [setting FLOW_SDC $root_dir/constraints/cunene_fic.func.sdc]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The delay cells are freed from the bar on *xp* cells, because hold repair
@@ -83,8 +84,13 @@ report_slack "global route"
 
 # Repair on global routes
 if {![setting SKIP_INCREMENTAL_REPAIR 0]} {
+    # scan_en is lifted from its case analysis for repair_design, as in
+    # placement, so that its buffer tree meets the slew limit on real wires.
     global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
     repair_timing -setup_margin [setting SETUP_SLACK_MARGIN 0] -hold_margin [setting HOLD_SLACK_MARGIN 10]
     detailed_placement
     if {[catch {global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion.rpt} message]} {

@@ -89,6 +89,7 @@ set core_aspect        1.6
 set core_margin        1.08
 set macro_halo_x       1.0
 set macro_halo_y       2.0
+set macro_tier_gap     0.192
 set tap_distance       25
 set tap_master         TAPCELL_ASAP7_75t_L
 

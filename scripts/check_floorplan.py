@@ -218,7 +218,7 @@ def layer_number(layer):
 def check_settings(settings, report):
     print("Settings")
     required = ["core_utilization", "core_aspect", "signal_layers", "clock_layers",
-                "macro_halo_x", "macro_halo_y", "scan_chains_main", "scan_chains_ring"]
+                "macro_halo_x", "macro_halo_y", "macro_tier_gap", "scan_chains_main", "scan_chains_ring"]
     for name in required:
         if name not in settings:
             raise InputError(f"flow setting {name} is missing")
@@ -330,6 +330,7 @@ def check_macros(placed, masters, settings, core, row_height, report):
     print("Macros")
     halo_x = float(settings["macro_halo_x"])
     halo_y = float(settings["macro_halo_y"])
+    tier_gap = float(settings["macro_tier_gap"])
     banks = {TAG_MASTER: {}, BITMAP_MASTER: {}}
     for name, component in placed["components"].items():
         master = masters[component["master"]]
@@ -363,8 +364,10 @@ def check_macros(placed, masters, settings, core, row_height, report):
             report.check(abs(west[2][1] - east[2][1]) < 1e-6, f"{west[0]} and {east[0]} are not side by side")
             channels.append(east[2][0] - west[2][2])
         if len(tiers) == 2:
-            report.check(abs(tiers[1][0][2][1] - tiers[0][0][2][3]) < ABUT_TOLERANCE_UM,
-                         f"bitmap tiers of pair {index} do not abut")
+            for column in range(2):
+                gap = tiers[1][column][2][1] - tiers[0][column][2][3]
+                report.check(abs(gap - tier_gap) < ABUT_TOLERANCE_UM,
+                             f"{tiers[1][column][0]} stands {gap:.3f} um above its lower tier, not {tier_gap:.3f} um")
         if index + 1 < len(pairs):
             gap = pairs[index + 1][0][0][2][0] - tiers[0][1][2][2]
             report.check(abs(gap) <= ABUT_TOLERANCE_UM, f"backs of pairs {index} and {index + 1} are {gap:.3f} um apart")

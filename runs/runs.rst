@@ -1,0 +1,41 @@
+.. ============================================================================
+.. runs.rst : layout runs of Cunene-FIC
+.. ============================================================================
+
+======================
+Cunene-FIC Layout Runs
+======================
+
+Every run that decided something is listed in the table below, at three
+lanes, with eight threads, and on commit 5dd2490 or later with the working
+files of its day. Slacks are those of the last timing of the stage
+reached: the router's estimate up to routing, and the sign-off command's
+extracted figures where a sign-off ran. Overflow counts gcell edges short of
+tracks at the global route. DRC counts the router's markers and, after a
+sign-off, the markers that the kit's deck was judged on. Area is the cell
+area without fill, taps and macros, and cells are the placed components
+(fill left out).
+
+=====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
+Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC                     Area um2  Cells
+=====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
+001    2026-12-25 19:49  3_place_detail  +174.4  0    +25.7    0         n/a                     6,311     49,276
+002    2026-12-25 19:50  5_route         +144.0  0    +10.0    0         0 router                n/a       n/a
+002b   2026-12-25 20:35  5_route         n/a     n/a  n/a      0         4 router (M4 spacing)   n/a       49,406
+003    2026-12-25 19:54  sign-off        +151.4  0    +5.4     0         0 router, 164 deck      6,375.7   46,406
+004    2026-12-25 20:13  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
+005    2026-12-25 20:40  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
+006    2026-12-25 21:07  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
+=====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
+
+Run 002b is the control of run 002, with the bitmap tiers abutting, and
+run 006 is the sign-off of run 005's layout with a second draw of mutants
+and DRC windows. Runs 001 to 003 used the RTL before its change of the key
+expansion, and runs 002b and 004 to 006 the RTL after it. Runs 001 and 002b
+count every component, and the area of run 001 includes the taps, while
+the sign-off runs leave taps out of both. A figure marked n/a was not
+taken. The records are ``001_lanes3_placement.rst``,
+``002_tier_gap_port_slew.rst``, ``003_signoff_full.rst``,
+``004_ports_scan_enable_m6.rst``, ``005_signoff_final.rst`` and
+``006_signoff_seed2.rst``. Run 006 failed only on mutants, in its second
+draw, as its record explains.

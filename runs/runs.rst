@@ -26,6 +26,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 004    2026-12-25 20:13  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
 005    2026-12-25 20:40  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
 006    2026-12-25 21:07  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
+007    2026-12-25 21:55  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -36,6 +37,7 @@ count every component, and the area of run 001 includes the taps, while
 the sign-off runs leave taps out of both. A figure marked n/a was not
 taken. The records are ``001_lanes3_placement.rst``,
 ``002_tier_gap_port_slew.rst``, ``003_signoff_full.rst``,
-``004_ports_scan_enable_m6.rst``, ``005_signoff_final.rst`` and
-``006_signoff_seed2.rst``. Run 006 failed only on mutants, in its second
-draw, as its record explains.
+``004_ports_scan_enable_m6.rst``, ``005_signoff_final.rst``,
+``006_signoff_seed2.rst`` and ``007_signoff_pass.rst``. Run 006 failed
+only on mutants, in its second draw, as its record explains. Run 007 is the
+whole sign-off of the same layout with every figure recorded, and passed.

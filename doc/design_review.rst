@@ -219,7 +219,7 @@ SRAM hold                              about one hold buffer a pin, under the
 
 The points in the table below were found after the review. P1 and P2 came
 up while the sizes and margins of the specification were derived, V1 and
-M1 came from the runs, and W1 and W2 from reading the RTL. A weakness that
+M1 and M2 came from the runs, and W1 and W2 from reading the RTL. A weakness that
 has no fix is listed with its reason and stays in the table.
 
 ====  ========  ==============================  ==============================  ========================  ========================
@@ -287,4 +287,22 @@ W2    low       With ``LANES`` = 1,             None, because ``LANES`` is 3    
                 unlike the rule of Cunene-FIC
                 Interface, section 3.1 for two
                 lanes or more.
+
+M2    medium    Other mutant draws leave        None in the design. The bench   mutants, draws of the     bars met in all three
+                survivors that no bench run     was extended (verdict data in   default seed, seed 2 and  draws after the bench
+                has shown at the ports:         every cycle, tags in every      seed 3 (sign-off          change; the survivors
+                single partial products of the  bank through all three lanes,   ``--only design,bench,    stay listed (runs 006,
+                multipliers of lanes 1 and 2    counter reads around each       mutants``)                007 and the bench
+                (seed 2: 23, 27, 28; seed 3:    reset), which killed mutants                              change at cbe6946)
+                17, 18), lane 1's beat valid    18 and 107 of seed 2. The
+                held at 1 (109), the key        others are kept as misses:
+                expansion's operand select      no traffic tried brought them
+                (96), the write request test    to a port, and none was
+                of the crossing (106), bit 53   proved unobservable. Bit 14
+                of the held snapshot's reset    of the protocol counter needs
+                value (8), and in seed 3 a      16,384 alarms to show.
+                table bank select (95), the
+                read buffer shift (110) and
+                bit 14 of the protocol counter
+                (28).
 ====  ========  ==============================  ==============================  ========================  ========================

@@ -351,6 +351,11 @@ undefined, and a ring domain that was never reset can pass a random write
 command to the main domain. A reset of one domain alone, as described below,
 is defined only once both domains have been reset.
 
+A reset takes effect in its domain three cycles of its clock after the
+reset input is first sampled low, because of the synchronizer. Verdicts and
+transfers in those cycles are ordinary. After a main reset or a ring reset,
+the ring-side snapshot reads 0 until its first refresh.
+
 A main reset (``rst_n`` alone) does the following:
 
 * ``fill_ready`` and ``br_ready`` fall one cycle before the logic behind

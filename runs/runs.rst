@@ -27,6 +27,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 005    2026-12-25 20:40  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
 006    2026-12-25 21:07  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
 007    2026-12-25 21:55  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
+008    2026-12-25 22:41  sign-off        +108.7  0    +9.0     0         0 router, 0 deck        6,381.5   46,717
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -38,6 +39,9 @@ the sign-off runs leave taps out of both. A figure marked n/a was not
 taken. The records are ``001_lanes3_placement.rst``,
 ``002_tier_gap_port_slew.rst``, ``003_signoff_full.rst``,
 ``004_ports_scan_enable_m6.rst``, ``005_signoff_final.rst``,
-``006_signoff_seed2.rst`` and ``007_signoff_pass.rst``. Run 006 failed
+``006_signoff_seed2.rst``, ``007_signoff_pass.rst`` and
+``008_signoff_clean_checkout.rst``. Run 006 failed
 only on mutants, in its second draw, as its record explains. Run 007 is the
 whole sign-off of the same layout with every figure recorded, and passed.
+Run 008 is ``make signoff`` from a clean checkout of ``cbe6946``, which
+passed the command and every project check.

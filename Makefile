@@ -29,7 +29,7 @@ include tools/make.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts global-route route eco final gds equivalence early bench \
         clock-report clock-groups sram-latency vt-mix floorplan-check scan-shift four-state \
-        picture signoff handoff handoff-check \
+        picture signoff handoff handoff-check handoff-bad \
         sim sim-verilator sim-simulator random-start clean FORCE
 
 all: gds
@@ -207,10 +207,17 @@ signoff:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF         := build/handoff
+# The views are written from the finished layout in HANDOFF_SOURCE.
+HANDOFF         ?= build/handoff
+HANDOFF_SOURCE  ?= $(BUILD)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 HANDOFF_SCRIPTS := flow/handoff.tcl $(SDC_FILES)
+TIMER_LIB_DIR   := build/timer_lib
+TIMER_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(TIMER_LIB_DIR)/$(corner).done)
+
+# Router timer settings of the model sessions
+ROUTER_TIMER_SETTINGS := tools/timer.tcl
 
 HANDOFF_GDS     := $(HANDOFF)/gds/$(DESIGN).gds
 HANDOFF_LEF     := $(HANDOFF)/lef/$(DESIGN).lef
@@ -219,31 +226,56 @@ HANDOFF_SPEF    := $(HANDOFF)/spef/$(DESIGN).spef
 HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(corner).lib)
 HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS)
+HANDOFF_SETTINGS = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) HANDOFF_TIMER_LIBS=$(abspath $(TIMER_LIB_DIR))
 
 # Reports that go out with the views, as make targets of their own
 HANDOFF_REPORTS  = $(CLOCK_GROUPS_REPORT) $(SRAM_LATENCY_REPORT)
 
-$(HANDOFF_GDS): $(BUILD)/6_final.gds
+# OpenROAD session of the hand-off: $(call handoff_session,LOG,VARIABLES)
+define handoff_session
+	mkdir -p $(LOGS)
+	$(HANDOFF_SETTINGS) FLOW_THREADS=$(NUM_THREADS) $(2) \
+	openroad -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(LOGS)/$(1).log flow/handoff.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# The kit's register view of each corner as the sign-off timer reads it
+$(TIMER_LIB_DIR)/%.done: scripts/timer_liberty.py
+	python3 scripts/timer_liberty.py $* $(TIMER_LIB_DIR)
+	touch $@
+
+$(HANDOFF_GDS): $(HANDOFF_SOURCE)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_NETLIST): $(BUILD)/6_final.v
+$(HANDOFF_NETLIST): $(HANDOFF_SOURCE)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LEF) $(HANDOFF_SPEF) &: $(BUILD)/6_final.odb $(HANDOFF_SCRIPTS) flow/pin_table.csv scripts/order_lef_pins.py
-	$(call route,flow/handoff.tcl,7_handoff,HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract)
+$(HANDOFF_LEF): $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SCRIPTS) $(TIMER_LIBS) flow/pin_table.csv scripts/order_lef_pins.py
+	$(call route,flow/handoff.tcl,7_handoff,$(HANDOFF_SETTINGS) HANDOFF_STEP=abstract)
 	python3 scripts/order_lef_pins.py $(HANDOFF)/lef/$(DESIGN).abstract.lef flow/pin_table.csv $(HANDOFF_LEF)
 	rm $(HANDOFF)/lef/$(DESIGN).abstract.lef
 
+$(HANDOFF_SPEF): $(HANDOFF_SOURCE)/6_final.def $(HANDOFF_SCRIPTS)
+	$(call handoff_session,7_handoff_parasitics,HANDOFF_STEP=parasitics)
+
 # Each mode and corner, and each timing model, has a session of its own, so
 # that no other corner's Liberty is loaded beside it.
-$(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)
-	$(call route,flow/handoff.tcl,7_handoff_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=constraints \
+$(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS) $(TIMER_LIBS)
+	$(call handoff_session,7_handoff_$*,HANDOFF_STEP=constraints \
 	    HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)))
 
-$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/sdc/$(DESIGN)_func_%.sdc $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)
-	$(call route,flow/handoff.tcl,7_handoff_model_$*,HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=model HANDOFF_CORNER=$*)
+# The router's timer and the sign-off timer read the same parasitics up to
+# 0.12 ps apart on the port checks (Run 012), so every setup and hold table
+# of a model gets a margin that keeps it on the pessimistic side.
+MODEL_MARGIN := 0.25
+
+$(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/sdc/$(DESIGN)_func_%.sdc $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS) $(TIMER_LIBS) \
+                                $(ROUTER_TIMER_SETTINGS) scripts/model_margin.py
+	$(call route,flow/handoff.tcl,7_handoff_model_$*,$(HANDOFF_SETTINGS) HANDOFF_STEP=model HANDOFF_CORNER=$* \
+	    ROUTER_TIMER_SETTINGS=$(abspath $(ROUTER_TIMER_SETTINGS)))
+	python3 scripts/model_margin.py $@ --margin $(MODEL_MARGIN)
 
 # Clock figures of the tag and bitmap banks at each corner
 CLOCK_GROUPS_REPORT := $(HANDOFF)/clock/$(DESIGN)_clock_groups.rpt
@@ -257,21 +289,26 @@ clock-groups: $(CLOCK_GROUPS_REPORT)
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@find $(HANDOFF) -type f | sort
 
-# The mode constraints against the port slacks of the whole sign-off at SS,
-# and each timing model against flat timing at its corner. Both run even
-# when the first fails.
+# The mode constraints against the port slacks of the whole sign-off, and
+# each timing model against flat timing, at every corner. Both run even when
+# the first fails.
 HANDOFF_REFERENCE ?= $(SIGNOFF)/full
 
 handoff-check: handoff
 	@mkdir -p $(HANDOFF)/checks
 	@failed=""; \
 	python3 scripts/check_handoff_sdc.py --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF) \
-	    --signoff $(HANDOFF_REFERENCE) --table $(HANDOFF)/checks/constraints.txt \
-	    $(HANDOFF)/sdc/$(DESIGN)_func_SS.sdc $(HANDOFF)/sdc/$(DESIGN)_shift_SS.sdc || failed="$$failed constraints"; \
+	    --signoff $(HANDOFF_REFERENCE) --timer-libs $(TIMER_LIB_DIR) --table $(HANDOFF)/checks/constraints.txt \
+	    $(HANDOFF_SDC) || failed="$$failed constraints"; \
 	python3 scripts/check_timing_model.py --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
-	    --table $(HANDOFF)/checks/models.txt || failed="$$failed models"; \
+	    --timer-libs $(TIMER_LIB_DIR) --table $(HANDOFF)/checks/models.txt || failed="$$failed models"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
+
+# Both hand-off checks against a shifted port delay, an optimistic model arc
+# and a clocked reset arc
+handoff-bad: handoff
+	python3 tests/cases/handoff_bad.py --handoff $(HANDOFF) --signoff $(HANDOFF_REFERENCE) --timer-libs $(TIMER_LIB_DIR)
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -313,6 +350,6 @@ random-start:
 
 # build is a link into the machine's cache, so only its contents go.
 clean:
-	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) build/sim build/random_start
+	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(TIMER_LIB_DIR) build/sim build/random_start
 
 FORCE:

@@ -17,7 +17,7 @@ set design      cunene_fic
 set spef        $handoff_dir/spef/$design.spef
 set_thread_count [setting FLOW_THREADS 8]
 
-# abstract, constraints or model
+# abstract, parasitics, constraints or model
 set step   [setting HANDOFF_STEP abstract]
 set corner [setting HANDOFF_CORNER SS]
 set mode   [setting HANDOFF_MODE func]
@@ -27,16 +27,38 @@ set mode   [setting HANDOFF_MODE func]
 # ------------------------------------------------------------------------------
 
 # One corner a session, because a second corner leaks its clock-to-output
-# times into the model and its latencies into the port delays.
+# times into the model and its latencies into the port delays. The register
+# view is the copy that scripts/timer_liberty.py writes, in which the clock
+# gates pass a rising edge while their test enable is held.
+set timer_libs [setting HANDOFF_TIMER_LIBS $build_dir/timer_lib]
 foreach group {AO INVBUF OA SEQ SIMPLE} {
     set found [lsort [glob -nocomplain $libs/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]]
     if {![llength $found]} { error "handoff: no $group Liberty at $corner" }
-    read_liberty [lindex $found 0]
+    set file [lindex $found 0]
+    if {$group eq "SEQ"} {
+        set file $timer_libs/[file tail $file]
+        if {![file exists $file]} { error "handoff: $file is missing" }
+    }
+    if {$step ne "parasitics"} { read_liberty $file }
 }
-read_liberty $libs/fakeram_256x128.lib
-read_liberty $libs/fakeram_256x64.lib
+if {$step ne "parasitics"} {
+    read_liberty $libs/fakeram_256x128.lib
+    read_liberty $libs/fakeram_256x64.lib
+}
 
-read_db $build_dir/6_final.odb
+# The abstract and the models are written by the router from its database.
+# Parasitics and constraints come from OpenROAD on the final DEF, whose
+# extractor and timer the sign-off command runs, so that they equal what
+# sign-off reads.
+if {$step in {abstract model}} {
+    read_db $build_dir/6_final.odb
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] { read_lef $lef }
+    read_lef $platform/lef/fakeram_256x128.lef
+    read_lef $platform/lef/fakeram_256x64.lef
+    read_def $build_dir/6_final.def
+}
 
 # Replaces the writer's own comment lines at the top of a view by one line
 # that names its generator.
@@ -61,18 +83,33 @@ abstract {
     # Abstract
     # --------------------------------------------------------------------------
 
-    file mkdir $handoff_dir/lef $handoff_dir/spef
+    file mkdir $handoff_dir/lef
     write_abstract_lef $handoff_dir/lef/$design.abstract.lef
+    puts "Hand-off abstract written to $handoff_dir/lef"
+}
+
+parasitics {
 
     # --------------------------------------------------------------------------
     # Parasitics
     # --------------------------------------------------------------------------
 
-    # The kit has one set of extraction rules, so one file serves every corner.
+    # The technology LEF gives the cuts no resistance, so they take the kit's
+    # figures from setRC.tcl, in ohms. The kit has one set of extraction
+    # rules, so one file serves every corner.
+    set stream [open $platform/setRC.tcl]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+            [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohm * 1000.0}]
+        }
+    }
+    close $stream
+
+    file mkdir $handoff_dir/spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    puts "Hand-off abstract and parasitics written to $handoff_dir"
+    puts "Hand-off parasitics written to $spef"
 }
 
 constraints {
@@ -93,7 +130,9 @@ constraints {
     array set arrival {}
 
     proc clock_arrival {pin clock} {
-        with_output_to_variable text { report_arrival -digits 6 $pin }
+        sta::redirect_string_begin
+        report_arrival -digits 6 $pin
+        set text [sta::redirect_string_end]
         if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
             error "handoff: no rising $clock arrival at [get_full_name $pin]"
         }
@@ -212,10 +251,19 @@ model {
     read_sdc $model_sdc
     read_spef $spef
 
+    # The resets are asynchronous, and their one-period bound to the first
+    # synchronizer stage is no arc against a clock edge. The model leaves them
+    # without a clocked arc, and the chip holds the bound that
+    # doc/integration.rst gives for each reset.
+    set_false_path -from [get_ports {rst_n ring_rst_n}]
+
+    # Timer settings of the router that make it time as sign-off does
+    if {[info exists ::env(ROUTER_TIMER_SETTINGS)]} { source $::env(ROUTER_TIMER_SETTINGS) }
+
     set model $handoff_dir/lib/${design}_$corner.lib
     file mkdir [file dirname $model]
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
-    stamp_view $model "/*" "/* Generated by make handoff: timing model of $design at $corner, func mode */"
+    stamp_view $model "/*" "/* Generated by make handoff: timing model of $design at $corner, func mode, arcs widened by scripts/model_margin.py */"
     puts "Timing model of $corner written to $model"
 }
 

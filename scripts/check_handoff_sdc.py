@@ -10,20 +10,13 @@ import subprocess
 import sys
 import tempfile
 
-LIBRARY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
-LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-MACROS = ("fakeram_256x128.lib", "fakeram_256x64.lib")
+from timer_liberty import corner_files
+
+TIMER_LIB_DIR = "build/timer_lib"
 
 
-def kit_liberty(corner):
-    files = []
-    for group in LIBRARY_GROUPS:
-        found = sorted(name for name in os.listdir(LIBRARY_DIR)
-                       if name.startswith(f"asap7sc7p5t_{group}_LVT_{corner}_nldm_"))
-        if not found:
-            sys.exit(f"check_handoff_sdc: no {group} Liberty at {corner} in {LIBRARY_DIR}")
-        files.append(os.path.join(LIBRARY_DIR, found[0]))
-    return files + [os.path.join(LIBRARY_DIR, name) for name in MACROS]
+def kit_liberty(corner, folder=TIMER_LIB_DIR):
+    return corner_files(corner, folder)
 
 
 def signoff_items(facts, ports):
@@ -46,8 +39,8 @@ def tcl_name(name):
     return "{" + name + "}"
 
 
-def session_script(corner, netlist, spef, sdc, items, ports):
-    lines = [f"read_liberty {path}" for path in kit_liberty(corner)]
+def session_script(corner, netlist, spef, sdc, items, ports, timer_libs):
+    lines = [f"read_liberty {path}" for path in kit_liberty(corner, timer_libs)]
     lines += [
         f"read_verilog {netlist}",
         "link_design cunene_fic",
@@ -79,8 +72,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run that holds timing/")
-    parser.add_argument("--corner", default="SS")
-    parser.add_argument("--tolerance", type=float, default=17.78, help="ps; 2%% of the main period")
+    parser.add_argument("--timer-libs", default=TIMER_LIB_DIR, help="folder of the register views of timer_liberty.py")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
     parser.add_argument("--table", help="file for the table of compared items")
     parser.add_argument("sdc", nargs="+")
     arguments = parser.parse_args()
@@ -104,12 +97,12 @@ def main():
     rows = []
     for sdc in arguments.sdc:
         match = re.search(r"_([a-z]+)_([A-Z]{2})\.sdc$", sdc)
-        if not match or match.group(2) != arguments.corner:
-            sys.exit(f"check_handoff_sdc: {sdc} is not named as a mode's constraints at {arguments.corner}")
-        mode = match.group(1)
-        facts = os.path.join(arguments.signoff, "timing", mode, arguments.corner, "sta.tsv")
+        if not match:
+            sys.exit(f"check_handoff_sdc: {sdc} is not named as a mode's constraints at a corner")
+        mode, corner = match.groups()
+        facts = os.path.join(arguments.signoff, "timing", mode, corner, "sta.tsv")
         if not os.path.isfile(facts):
-            sys.exit(f"check_handoff_sdc: no sign-off timing of {mode} at {arguments.corner} ({facts})")
+            sys.exit(f"check_handoff_sdc: no sign-off timing of {mode} at {corner} ({facts})")
         items = signoff_items(facts, ports)
         if not items:
             sys.exit(f"check_handoff_sdc: the sign-off timing of {mode} holds no port path")
@@ -117,8 +110,8 @@ def main():
         with tempfile.TemporaryDirectory() as folder:
             script = os.path.join(folder, "session.tcl")
             with open(script, "w") as stream:
-                stream.write(session_script(arguments.corner, arguments.netlist, arguments.spef,
-                                            sdc, items, ports))
+                stream.write(session_script(corner, arguments.netlist, arguments.spef,
+                                            sdc, items, ports, arguments.timer_libs))
             run = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script],
                                  capture_output=True, text=True, timeout=1800)
         output = run.stdout + run.stderr
@@ -145,18 +138,18 @@ def main():
                 own = float(value)
                 if abs(own - signoff_slack) > arguments.tolerance:
                     misses += 1
-            rows.append((mode, side, start, end, signoff_slack, own))
+            rows.append((mode, corner, side, start, end, signoff_slack, own))
         failed |= misses > 0
-        compared = {(row[1], row[2] if row[2] in ports else row[3]) for row in rows if row[0] == mode}
-        print(f"{mode} at {arguments.corner}: {len(items)} port paths of {len(compared)} port sides, "
+        compared = {(row[2], row[3] if row[3] in ports else row[4]) for row in rows if row[:2] == (mode, corner)}
+        print(f"{mode} at {corner}: {len(items)} port paths of {len(compared)} port sides, "
               f"{misses} beyond {arguments.tolerance:.2f} ps or missing, "
               f"{len(complaints)} warnings")
 
     # Worst item of each port and side
     summary = {}
-    for mode, side, start, end, signoff_slack, own in rows:
+    for mode, corner, side, start, end, signoff_slack, own in rows:
         port = start if start in ports else end
-        key = (mode, port, side)
+        key = (mode, corner, port, side)
         gap = None if own is None else own - signoff_slack
         if key not in summary or (gap is None or (summary[key][2] is not None and abs(gap) > abs(summary[key][2]))):
             summary[key] = (signoff_slack, own, gap)
@@ -165,16 +158,16 @@ def main():
         print(f"differences from sign-off: {min(gaps):+.2f} to {max(gaps):+.2f} ps over {len(gaps)} port sides")
     if arguments.table:
         with open(arguments.table, "w") as stream:
-            stream.write("mode\tport\tside\tsignoff_ps\thandoff_ps\tdifference_ps\n")
-            for (mode, port, side), (signoff_slack, own, gap) in sorted(summary.items()):
+            stream.write("mode\tcorner\tport\tside\tsignoff_ps\thandoff_ps\tdifference_ps\n")
+            for (mode, corner, port, side), (signoff_slack, own, gap) in sorted(summary.items()):
                 own_text = "missing" if own is None else f"{own:.2f}"
                 gap_text = "missing" if gap is None else f"{gap:+.2f}"
-                stream.write(f"{mode}\t{port}\t{side}\t{signoff_slack:.2f}\t{own_text}\t{gap_text}\n")
+                stream.write(f"{mode}\t{corner}\t{port}\t{side}\t{signoff_slack:.2f}\t{own_text}\t{gap_text}\n")
         print(f"table written to {arguments.table}")
 
-    for (mode, port, side), (signoff_slack, own, gap) in sorted(summary.items()):
+    for (mode, corner, port, side), (signoff_slack, own, gap) in sorted(summary.items()):
         if gap is None or abs(gap) > arguments.tolerance:
-            print(f"MISS {mode} {port} {side}: sign-off {signoff_slack:.2f} ps, hand-off "
+            print(f"MISS {mode} {corner} {port} {side}: sign-off {signoff_slack:.2f} ps, hand-off "
                   f"{'missing' if own is None else f'{own:.2f} ps'}")
     print("hand-off constraints: " + ("FAIL" if failed else "PASS"))
     sys.exit(1 if failed else 0)

@@ -14,6 +14,11 @@ from check_handoff_sdc import kit_liberty
 
 SESSION_END = "SESSION DONE"
 
+# The asynchronous resets carry no clocked arc in the models. Flat timing
+# gives their path to the first synchronizer stage, and the chip holds the
+# block's bound less that path (doc/integration.rst).
+RESETS = {"rst_n": 889.0, "ring_rst_n": 4889.0}
+
 
 def read_ports(netlist):
     with open(netlist) as stream:
@@ -64,10 +69,12 @@ def session(reads, sdc_text, spef, ports, folder, name):
         "        set worst {}",
         "        set period {}",
         "        foreach end [find_timing_paths $flag $port -path_delay $side] {",
+        "            set clock [get_property $end endpoint_clock]",
+        "            if {$clock in {{} NULL}} continue",
         "            set slack [get_property $end slack]",
         "            if {$worst eq {} || $slack < $worst} {",
         "                set worst $slack",
-        "                set period [get_property [get_property $end endpoint_clock] period]",
+        "                set period [get_property $clock period]",
         "            }",
         "        }",
         "        puts \"PORT [get_full_name $port] [get_property $port direction] $side $worst $period\"",
@@ -124,6 +131,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--model", help="a model to check in place of the corner's own (one corner)")
     parser.add_argument("--table", help="file for the comparison table")
+    parser.add_argument("--timer-libs", default="build/timer_lib", help="folder of the register views of timer_liberty.py")
     arguments = parser.parse_args()
     if arguments.model and len(arguments.corners) != 1:
         sys.exit("check_timing_model: --model needs exactly one corner")
@@ -143,24 +151,45 @@ def main():
             top = os.path.join(folder, "model_top.v")
             with open(top, "w") as stream:
                 stream.write(wrapper(ports))
-            flat_reads = [f"read_liberty {path}" for path in kit_liberty(corner)]
+            flat_reads = [f"read_liberty {path}" for path in kit_liberty(corner, arguments.timer_libs)]
             flat_reads += [f"read_verilog {netlist}", "link_design cunene_fic"]
-            flat = figures(session(flat_reads, constraints(sdc), spef, ports, folder, "flat"))
+            flat_found = session(flat_reads, constraints(sdc), spef, ports, folder, "flat")
+            flat = figures(flat_found)
             model_reads = [f"read_liberty {model}", f"read_verilog {top}", "link_design cunene_fic_model"]
             abstract = figures(session(model_reads, constraints(sdc), None, ports, folder, "model"))
 
         misses = 0
         for key in sorted(set(flat) | set(abstract)):
             own, modelled = flat.get(key), abstract.get(key)
-            if own is None or modelled is None:
+            group, kind = key
+            if group in RESETS:
+                # A reset is judged by the absence of any arc in the model.
+                verdict = "ok" if modelled is None and own is not None else "reset arc"
+            elif own is None or modelled is None:
                 verdict = "missing"
             else:
-                gap = modelled - own
-                verdict = "ok" if abs(gap) <= max(2.0, 0.01 * abs(own)) else "miss"
+                # Positive is pessimistic: a later setup or hold requirement and a
+                # later clock-to-output maximum, an earlier minimum.
+                gap = own - modelled if kind == "clock-to-output min" else modelled - own
+                if gap < -0.01:
+                    verdict = "optimistic"
+                else:
+                    verdict = "ok" if gap <= max(2.0, 0.01 * abs(own)) else "pessimistic"
             misses += verdict != "ok"
             rows.append((corner, *key, own, modelled, verdict))
         failed |= misses > 0
-        print(f"{corner}: {len(set(flat) | set(abstract))} group figures, {misses} beyond 1% or 2 ps or missing")
+        print(f"{corner}: {len(set(flat) | set(abstract))} group figures, {misses} optimistic, beyond 1% or 2 ps, "
+              f"missing or reset arcs")
+        for group, bound in RESETS.items():
+            own = flat.get((group, "setup"))
+            if own is None:
+                print(f"{corner}: no flat path from {group} to its synchronizer")
+                failed = True
+                continue
+            period = flat_found[(group, "max")][2]
+            inside = bound - (period - own)
+            print(f"{corner}: {group} takes {inside:.2f} ps from the pin to its first synchronizer stage, "
+                  f"which leaves the chip {bound - inside:.2f} ps of its {bound:.0f} ps bound")
 
     if arguments.table:
         with open(arguments.table, "w") as stream:

@@ -364,25 +364,35 @@ W4    low       A mutant draw can pick faults   None. The draws are judged as   
                 bar, and no bench change could
                 mend it.
 
-H1    medium    The timing models miss flat     None found. A model cannot      ``make handoff-check``    fails, listed in
-                timing of the routed block by   carry the one-period bound      (timing models)           ``signoff/pending`` as
-                more than 1% or 2 ps on 8, 8    that the block's constraints                              ``timing_model`` (Run
-                and 7 of 46 group figures at    put on the asynchronous                                   011)
-                SS, TT and FF. ``rst_n`` gets   resets, so the integration
-                a clocked setup arc of -142 ps  notes ask the chip to time
-                at SS against 46.0 ps flat,     ``rst_n`` and ``ring_rst_n``
-                which is optimistic, and the    by that bound. The cause of
-                other misses are pessimistic    the pessimistic misses was not
-                by 2.2 to 8.7 ps.               found.
+H1    medium    The timing models miss flat     Fixed. The router's timer       ``make handoff-check``    passed at SS, TT and FF
+                timing of the routed block by   times two inputs of one gate    (timing models),          (Run 012), 0 of 46
+                more than 1% or 2 ps on 8, 8    on one net as switching         ``tests/cases/            figures missed at each
+                and 7 of 46 group figures at    together (9.8 ps on an          handoff_bad.py``          corner, resets without
+                SS, TT and FF. ``rst_n`` gets   OA332x1 at SS), which the                                 arcs; the check failed
+                a clocked setup arc of -142 ps  sign-off timer does not, and                              on an optimistic arc
+                at SS against 46.0 ps flat,     the models were written so.                               and on a reset arc
+                which is optimistic, and the    They now time such inputs one
+                other misses are pessimistic    at a time and take a 0.25 ps
+                by 2.2 to 8.7 ps.               margin for the 0.12 ps that
+                                                the two timers still differ.
+                                                The resets carry no arc, and
+                                                the integration notes give
+                                                the chip's bound (section
+                                                4.5).
 
-H2    low       In shift mode OpenSTA passes    None in the constraints. The    ``make handoff-check``    fails on shift, listed
-                no clock edge through a clock   integration notes state it,     (constraints)             as
-                gate whose test enable is held  and the sign-off command times                            ``handoff_constraints``
-                at 1, so with the hand-off      these paths in shift mode.                                (Run 011); func passes
-                constraints the registers
-                behind the gates are untimed,
-                and 12 scan port paths have no
-                slack at SS.
+H2    low       In shift mode the hand-off      Fixed. The kit's clock gate     ``make handoff-check``    passed, 899 port paths
+                constraints leave the           view gives its falling-only     (constraints),            of each mode within
+                registers behind the clock      clock arc a condition that a    ``tests/cases/            0.01 ps of sign-off at
+                gates untimed, and 12 scan      held test enable meets, and     handoff_bad.py``          SS (897 TT, 892 FF)
+                port paths have no slack at     OpenSTA then disables the                                 (Run 012); the check
+                SS. The functional port slacks  default arc. Sign-off times                               failed on a shifted
+                differ from sign-off by -8.7    with the condition taken out,                             port delay
+                to +10.7 ps, because the        and the hand-off sessions now
+                router extracts its own         read the same view. The
+                parasitics and resolves the     parasitics and constraints are
+                budgets against another         written in OpenROAD on the
+                register near the mean clock    final DEF, as sign-off does.
+                arrival.
 
 H3    medium    The SRAM views carry no         None until a real view exists.  SRAM latency search       estimate, listed (Run
                 internal clock latency. With    The tolerance is written with   (``make sram-latency``)   010)

@@ -57,34 +57,51 @@ The Liberty models are written from the routed block in functional mode,
 one corner at a time, from constraints without driving cells, so that the
 chip's own drivers are counted once. Their clock-to-output times hold no
 derate, and agree with flat timing once the block's derates are applied to
-the model as to any cell. The reset inputs
-``rst_n`` and ``ring_rst_n`` appear in the models as setup and hold arcs to
-their clocks, which does not express the one-period bound of the block's
-constraints, so the chip must time them by that bound. The netlist is the
-final one, with the nine scan chains stitched and without fillers and taps.
-ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+the model as to any cell. Two inputs of one gate that carry the same net are
+timed one at a time, as the sign-off timer does. Every setup, hold and
+clock-to-output table is then moved 0.25 ps to the pessimistic side,
+because the router's timer and the sign-off timer read the same parasitics
+up to 0.12 ps apart on these arcs. The reset inputs ``rst_n`` and
+``ring_rst_n`` carry no clocked arc, and the chip holds the bound of section
+4.5 on them instead. The netlist is the final one, with the nine scan chains
+stitched and without fillers and taps.
+
+The parasitics are extracted in OpenROAD from the final DEF with the kit's
+LEFs, its extraction rules and the cut resistances of its ``setRC.tcl``,
+which is also how the sign-off command extracts them, so the file equals the
+one that sign-off reads. ASAP7 has one set of extraction rules, so one SPEF
+serves every corner.
 
 The constraints are the block's own for each mode, written from a timing
-session of the routed block at each corner. Every port budget of section 4
-counts from the mean clock arrival at the block's registers, and in these
-files it is resolved to a plain delay from the ideal clock edge at the
-clock port. The arrival differs by corner, which is why each corner has its
-own file, and the arrival used is stated above the port delays of each
-clock. The files source nothing, and the SS files read in OpenSTA without a
-warning.
+session of the routed block at each corner, in OpenROAD with these
+parasitics. Every port budget of section 4 counts from the mean clock
+arrival at the block's registers, and in these files it is resolved to a
+plain delay from the ideal clock edge at the clock port. The arrival differs
+by corner, which is why each corner has its own file, and the register and
+arrival used are stated above the port delays of each clock. The files
+source nothing, and they read in OpenSTA without a warning.
 
-In shift mode OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1, so the registers behind the gates, and the scan ports
-of the chains that run through them, are left untimed by such a timer with
-these files. The sign-off command times them.
+The kit's clock gate views (``ICGx*``) give the clock arc under the
+condition ``ENA + !ENA * SE`` for its falling edge only. With the test
+enable held at 1 in shift mode, OpenSTA takes that condition as met and
+disables the unconditioned arc, so no rising edge passes a gate, and the
+registers behind the gates are left untimed. The sign-off command times
+with that condition taken out of the view, and ``scripts/timer_liberty.py``
+writes the same copy of each corner's register view for the hand-off
+sessions and checks. A chip timed in shift mode with the kit's view as it
+ships loses these paths, so the chip's shift timing must read such a copy.
 
 ``make handoff-check`` checks the views against the routed block. It reads
-the SS constraints of both modes with the hand-off netlist and parasitics
-in OpenSTA and compares every port slack with the sign-off run's, within 2%
-of the clock period, and it compares each timing model with flat timing of
-the block at its corner, within 1% or 2 ps, for the setup and hold of every
-input group and the clock-to-output of every output group. The results of
-the release are recorded in Run 011, with the items that miss.
+the constraints of both modes at SS, TT and FF with the hand-off netlist and
+parasitics in OpenSTA and compares every port slack with the sign-off run's,
+within 2 ps. It compares each timing model with flat timing of the block at
+its corner, for the setup and hold of every input group and the
+clock-to-output of every output group, and fails on any figure that is
+optimistic or more than 1% or 2 ps pessimistic, and on any arc of a reset
+input. ``python3 tests/cases/handoff_bad.py`` gives the checks a shifted
+port delay, an optimistic model arc and a clocked reset arc, and requires
+each to fail on exactly that item. The results of release 1.0.1 are
+recorded in Run 012.
 
 3 Pins
 ======
@@ -276,6 +293,35 @@ places: its Liberty tables at each corner, which timing and hold repair
 follow as they are, and ``SRAM_INTERNAL_LATENCY_PS`` for the clock reports
 and the skew limit. A latency above the tolerance needs the bank gates
 placed for it and a new hold repair.
+
+4.5 Reset inputs at the chip
+----------------------------
+
+The block's constraints hold the path from each reset input to the first
+stage of its synchronizer to one main period, counted past the port budget
+of the reset (0 ps for ``rst_n`` and 4,000 ps for ``ring_rst_n`` in
+functional mode, 2,000 ps for both in shift mode). The timing models carry
+no arc for the resets, so the chip takes the bound over. It times the path
+from the reset source to the block's pin with
+
+.. code-block:: tcl
+
+   set_max_delay BUDGET -ignore_clock_latency -from SOURCE -to [get_pins BLOCK/rst_n]
+
+and the same for ``ring_rst_n``, where BUDGET is the bound less the path
+inside the block. The budgets of each mode and corner are given in the table
+below, from the model check of Run 012 (path inside the block at SS, TT and
+FF: 45.9, 31.7 and 24.8 ps for ``rst_n``, 41.5, 28.3 and 24.3 ps for
+``ring_rst_n``). Hold does not apply to either reset.
+
+==============  =====  ========  ==========  ==========  ==========
+Reset           Mode   Bound     SS budget   TT budget   FF budget
+==============  =====  ========  ==========  ==========  ==========
+``rst_n``       func   889 ps    843.1 ps    857.3 ps    864.2 ps
+``rst_n``       shift  2,889 ps  2,843.1 ps  2,857.3 ps  2,864.2 ps
+``ring_rst_n``  func   4,889 ps  4,847.5 ps  4,860.7 ps  4,864.7 ps
+``ring_rst_n``  shift  2,889 ps  2,847.5 ps  2,860.7 ps  2,864.7 ps
+==============  =====  ========  ==========  ==========  ==========
 
 5 Fetch Unit
 ============

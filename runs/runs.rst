@@ -31,6 +31,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 009    2026-12-26 00:14  sign-off        +115.2  0    +5.6     0         0 router, 0 deck        6,434.1   47,364
 010    2026-12-26 00:49  sign-off        +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
 011    2026-12-26 01:56  release         +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
+012    2026-12-26 06:27  release         +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -53,4 +54,6 @@ bounded the clock tree's skew. Both were whole sign-offs in the working
 tree, and their records are ``009_parity_trees.rst`` and
 ``010_bounded_skew.rst``. Run 011 is release 1.0: ``make signoff``, ``make
 handoff-check`` and the release run of the sign-off command from a clean
-checkout of ``b11091e`` (``011_release.rst``).
+checkout of ``b11091e`` (``011_release.rst``). Run 012 is release 1.0.1, the same layout with hand-off views that
+reproduce sign-off, from a clean checkout of ``09d5d42``
+(``012_handoff_views.rst``).

@@ -404,3 +404,60 @@ H3    medium    The SRAM views carry no         None until a real view exists.  
                 bitmap banks.                   new hold repair.
 
 ====  ========  ==============================  ==============================  ========================  ========================
+
+5 Strict Window of Release 1.1
+==============================
+
+Cases E1 to E4 come from a review of the strict-window change of release
+1.1 (Cunene-FIC Specification, section 12) against the released interface
+and RTL, made before the change. The change was planned with their fixes.
+The rows name the release 1.1 bench runs, the ECO run (Run 012), the
+``frozen`` check of the ECO sign-off (``signoff/cunene_fic_strict.toml``)
+and the scan shift run on the ECO database. None of them had been made when
+the rows were written, so no row is given as passed.
+
+====  ========  ==============================  ==============================  ========================  ========================
+Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
+====  ========  ==============================  ==============================  ========================  ========================
+E1    high      Strict logic in the branch      ``stage2_in_window`` takes      Run 012 (size of the      not run
+                verdict registers changes       ``in_window | strict``, and     change, slack of the
+                their whole cone, which is the  the bank requests and the bank  branch path before and
+                bitmap read path. That path     select keep the real flag. A    after the ECO),
+                ORs eight 64-bit bank outputs   target outside the window in    ``test=strict`` (targets
+                and selects one bit of 64,      strict mode reads no bank,      outside the window in
+                several hundred cells between   finds its bit at 0 and aborts.  both settings, verdict 4
+                the macros and the verdict      The verdict registers and the   cycles after the check)
+                registers, and it holds the     read path keep their logic
+                branch latency at 4. The ECO    (Cunene-FIC Specification,
+                would place it again.           section 12.2).
+
+E2    high      Release 1.0 ignores control     Release 1.1 states the change   ``test=strict`` and       not run
+                bits 7:1, and its bench writes  of interface (Cunene-FIC        ``test=strict_workload``
+                random values there with each   Interface, sections 6.1 and     (both settings, random
+                enable. A loader written the    12). Bits 7:2 stay ignored,     values in bits 7:2)
+                same way sets ``strict`` on     the integration notes give the
+                release 1.1 with half of its    enable value of each setting,
+                enables, and every fetch        and the bench writes bit 1 on
+                outside the window then         purpose.
+                aborts.
+
+E3    medium    A cone swap removes the old     The frozen table of the ECO     ``frozen`` check of the   not run
+                gates of the fill verdict and   sign-off lists every cell that  ECO sign-off, size of
+                alarm registers, and a frozen   the ECO adds or removes under   the change in Run 012
+                placement check that allows no  ``except``, each with its
+                removed cell fails on them.     reason, and the size target of
+                                                the change counts cells added
+                                                and removed.
+
+E4    medium    The change adds three flops,    The ECO writes a new chain      scan shift simulation     not run
+                ``strict`` and two snapshot     table from its own database     through every chain on
+                bits, one of them in chain 8.   (lengths, order and data        the ECO database, with
+                The scan shift check reads      sense), and the scan shift      the chain table that the
+                chain lengths and data sense    check and the hand-off read     ECO writes
+                from the table written at       it.
+                global placement, which the
+                ECO does not run again, so
+                chain 8 is one flop longer
+                than its table says and its
+                data sense flips.
+====  ========  ==============================  ==============================  ========================  ========================

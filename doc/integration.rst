@@ -22,6 +22,12 @@ The figures in these notes are derived, and the measured ones are recorded
 with the runs. Section 11 lists the figures that stay estimates after the
 views exist.
 
+These notes cover release 1.1, which adds a strict mode for code outside
+the protected window (Cunene-FIC Interface, section 12). Release 1.1 is
+made as an ECO on the routed database of release 1.0, and every view is
+rebuilt from the ECO database. The measured figures of sections 4, 8 and 9
+are those of the release 1.0 layout (Run 010).
+
 2 Views
 =======
 
@@ -226,7 +232,7 @@ Verdict data              ``*_pass``, ``*_id`` and ``*_tag``    unchanged
 ``ring_out_valid``        frames; a write in flight is dropped  been low for one cycle; a frame
                                                                 cut by the reset is discarded
 Key, base, enable,        cleared; the table clear starts       unchanged; a write not yet applied
-counters                                                        is lost
+``strict``, counters                                            is lost
 ========================  ====================================  ====================================
 
 After a main reset the fetch unit must start with a first beat (section 5).
@@ -345,8 +351,10 @@ ports is given in Cunene-FIC Interface, sections 3 and 4.
    treat them as flushed.
 5. ``fill_ready`` and ``br_ready`` are low from the reset until the block is
    active, and no transfer is taken while they are low.
-6. Lines outside the protected window pass without a check, so the
-   protected code must lie inside the window.
+6. Lines and branch targets outside the protected window pass without a
+   check, unless the loader has set strict mode (section 6), in which case
+   they abort. The protected code must lie inside the window in either
+   setting.
 
 6 Loader and Secure Boot
 ========================
@@ -365,8 +373,11 @@ Step  Frame                                       Wait for
 5     write 2,048 bitmap words (group 4,          none
       11 bytes)
 6     read ``proto_alarms`` (group 5, index 2)    0, so no write was dropped
-7     write control, bit 0 set (group 0)          none
-8     read status, repeated                       ``active`` (bit 1) set
+7     write control (group 0), the enable value   none
+      of the table below
+8     read status, repeated                       ``active`` (bit 1) set,
+                                                  ``strict`` (bit 6) as
+                                                  written
 ====  ==========================================  ============================
 
 The ring side zeroes ``clear_done`` in its snapshot when it sees a main
@@ -382,6 +393,28 @@ A refused enable changes nothing and counts a protocol alarm. The loader
 can read the status, correct the key or the base, and write the enable
 again. Once accepted, the enable holds until the next main reset, and the
 tables, the key and the base can no longer be written.
+
+The enable value selects the setting, as given in the table below. Bits 7:2
+are ignored and should be written as 0.
+
+==========================  =============  ==================================
+Setting                     Enable value   Outside the window
+==========================  =============  ==================================
+Release 1.0 behaviour       0x01           lines and branch targets pass,
+                                           no alarm
+Strict window               0x03           lines and branch targets abort,
+                                           each counts a fill or branch alarm
+==========================  =============  ==================================
+
+Release 1.0 ignored bits 7:1 of the control byte, so a loader written for
+it may set bit 1 (by writing 0xFF, for example). On release 1.1 such a
+loader sets strict mode, and every fill and branch outside the window then
+aborts. A loader must therefore write bit 1 as 0 for the release 1.0
+behaviour. The setting is taken with the accepted enable and holds until
+the next main reset, so a wrong setting can be mended only by a main reset
+and a new load. A release 1.0 block takes 0x03 as a plain enable and reads
+status bit 6 as 0, so a loader that writes 0x03 can tell at step 8 whether
+strict mode was taken.
 
 With one idle cycle between frames, the tables take 2,048 x 20 +
 2,048 x 12 = 65,536 ``ring_clk`` cycles, about 0.66 ms at 100 MHz. The four
@@ -446,6 +479,11 @@ intact. Shift runs at 200 MHz on both clocks, and the scan ports have 40%
 of the period (2 ns) outside the block, in and out. The chain order is
 set at placement, so the lengths and the data sense above belong to this layout and are
 written again with each new one (``make scan-shift``).
+
+The table above is that of release 1.0. The release 1.1 ECO stitches its
+three new flops into existing chains of their clock, two in the main domain
+and one in chain 8, and writes a new chain table from its own database,
+which replaces this one for release 1.1.
 
 9 Power
 =======

@@ -19,8 +19,13 @@ secure boot and reads the alarm counters.
 
 Addresses are 40-bit physical byte addresses. The protected window is
 256 KB (4,096 lines, 131,072 halfword slots) and is aligned to its size.
-This document gives everything seen at the ports and in the registers, so
-that the block can be verified from it alone.
+Code outside the window is not authenticated. By default its lines and
+branch targets pass, and in strict mode, which the loader selects with the
+enable, they abort. This document gives everything seen at the ports and in
+the registers, so that the block can be verified from it alone.
+
+This document describes release 1.1, which adds strict mode. Release 1.0
+had no strict mode, and its differences are listed in section 12.
 
 2 Ports
 =======
@@ -108,17 +113,22 @@ i[0] is 1.
 3.4 Verdict
 -----------
 
-The verdict of each line is given in the table below. The first row that
-applies is taken.
+The verdict of each line is given in the table below, where ``strict`` is
+the control bit of section 6.1. The first row that applies is taken.
 
 ==============================================  =======  ==================
 Line                                            Verdict  Alarm counted
 ==============================================  =======  ==================
 Fill ID already in flight at its first beat     abort    protocol
-Outside the window                              pass     none
+Outside the window, ``strict`` at 1             abort    fill
+Outside the window, ``strict`` at 0             pass     none
 Inside the window, H equals the stored tag      pass     none
 Inside the window, H differs from the tag       abort    fill
 ==============================================  =======  ==================
+
+A line outside the window is taken by a lane and hashed like any other,
+with no table read, so verdict order, latency and throughput are the same
+in both settings.
 
 A fill ID is in flight from the edge that takes its first beat until the
 edge at which its verdict is presented (``fill_verdict_valid`` sampled
@@ -158,12 +168,21 @@ block is active, so one check can be taken every cycle.
 
 A target is inside the window when ``br_target[38:17]`` equals the window
 base. Its slot is ``br_target[16:0]``. The bitmap holds 2,048 words of
-64 bits, and slot s is bit s[5:0] of word s[16:6]. An in-window target
-passes when its bit is 1 and aborts otherwise, and an abort counts a branch
-alarm. A target outside the window passes.
+64 bits, and slot s is bit s[5:0] of word s[16:6]. The verdict is given in
+the table below.
+
+==============================================  =======  ==================
+Target                                          Verdict  Alarm counted
+==============================================  =======  ==================
+Outside the window, ``strict`` at 1             abort    branch
+Outside the window, ``strict`` at 0             pass     none
+Inside the window, bitmap bit 1                 pass     none
+Inside the window, bitmap bit 0                 abort    branch
+==============================================  =======  ==================
 
 The verdict is presented exactly 4 cycles after the edge that takes the
-check (L = 4, counted as in section 3.5), for one cycle, in request order,
+check (L = 4, counted as in section 3.5), in both settings and for targets
+inside and outside the window, for one cycle, in request order,
 with the request's ``br_tag``. Between verdicts, ``br_verdict_pass`` and
 ``br_verdict_tag`` hold the last verdict's values, and a main reset sets both
 to 0. Branch checks and fills are independent, and
@@ -276,20 +295,53 @@ write during the clear is dropped as pending.
 6.1 Control register (group 0, write)
 -------------------------------------
 
-Bit 0 is the enable request, and bits 7:1 are ignored. Writing 1 is accepted
-only when the key is not zero, the window base has been written since the
-last main reset, and the table clear has ended. An accepted enable starts
-the key expansion (section 7). A refused enable changes no register, locks
-nothing and counts a protocol alarm, so the loader can correct the state
-and write 1 again. Writing 0 before an accepted enable has no effect. Once
-accepted, the enable request stays set until the next main reset, and every
-later control write is dropped and counts a protocol alarm.
+The control bits are given in the table below.
+
+=====  ==========  ==========================================================
+Bit    Name        Meaning
+=====  ==========  ==========================================================
+0      ``enable``  enable request
+1      ``strict``  lines and branch targets outside the window abort
+                   (sections 3.4 and 4)
+7:2    --          ignored
+=====  ==========  ==========================================================
+
+An enable (bit 0 at 1) is accepted only when the key is not zero, the
+window base has been written since the last main reset, and the table clear
+has ended. An accepted enable starts the key expansion (section 7). A
+refused enable changes no register, locks nothing and counts a protocol
+alarm, so the loader can correct the state and write the enable again.
+Writing bit 0 as 0 before an accepted enable has no effect. Once accepted,
+the enable request stays set until the next main reset, and every later
+control write is dropped and counts a protocol alarm.
+
+``strict`` is taken from bit 1 of the write that is accepted as the enable,
+and from no other write. What each event does to it is given in the table
+below.
+
+======================================  =====================================
+Event                                   ``strict``
+======================================  =====================================
+Enable accepted                         set to bit 1 of that write
+Enable refused                          unchanged
+Control write with bit 0 at 0           unchanged
+Control write after the accepted        unchanged (the write is dropped)
+enable
+Main reset (``rst_n``)                  cleared to 0
+Ring reset alone (``ring_rst_n``)       unchanged
+======================================  =====================================
+
+``strict`` therefore holds from the accepted enable until the next main
+reset, and it cannot change while the block is active. In release 1.0,
+bits 7:1 were all ignored, so a loader written for 1.0 may set bit 1 and
+must write it as 0 to keep the release 1.0 behaviour (Cunene-FIC Integration
+Notes, section 6).
 
 6.2 Status byte (group 0, read)
 -------------------------------
 
 The status bits are given in the table below. Bit 5 is the ring node's own
-state; the others come from the snapshot.
+state, and the others come from the snapshot.
 
 =====  ======================  ==============================================
 Bit    Name                    Meaning
@@ -300,7 +352,8 @@ Bit    Name                    Meaning
 3      ``base_written``        the window base was written after the main reset
 4      ``key_nonzero``         the key register is not zero
 5      ``write_pending``       a ring write waits for the main domain
-7:6    --                      0
+6      ``strict``              strict mode, set by the accepted enable
+7      --                      0
 =====  ======================  ==============================================
 
 6.3 Alarm counters (group 5, read)
@@ -312,15 +365,19 @@ index selects the counter as given in the table below.
 =====  ================  ==================================================
 Index  Counter           Counts
 =====  ================  ==================================================
-0      ``fill_alarms``   in-window lines aborted for a tag mismatch
-1      ``br_alarms``     in-window branch targets aborted
+0      ``fill_alarms``   in-window lines aborted for a tag mismatch, and in
+                         strict mode lines outside the window
+1      ``br_alarms``     in-window branch targets aborted, and in strict
+                         mode targets outside the window
 2      ``proto_alarms``  duplicate fill IDs, dropped ring writes and frames,
                          refused enables
 =====  ================  ==================================================
 
-A duplicate fill ID counts only a protocol alarm, whatever its tag. Each
-alarm is counted by the time its verdict is presented. When two events of one counter
-fall in one cycle, both are counted.
+A duplicate fill ID counts only a protocol alarm, whatever its tag and
+window. Out-of-window aborts in strict mode saturate with the other alarms
+of their counter. Each alarm is counted by the time its verdict is
+presented. When two events of one counter fall in one cycle, both are
+counted.
 
 7 Enable and Key Expansion
 ==========================
@@ -372,8 +429,8 @@ A main reset (``rst_n`` alone) does the following:
 * every line in flight, including a line of which only some beats have been
   taken, is cancelled, and no verdict is given for it or for any branch
   check in flight,
-* the key, the window base, the enable request, the active state and the
-  three counters are cleared,
+* the key, the window base, the enable request, ``strict``, the active
+  state and the three counters are cleared,
 * a ring write in flight is dropped, and a write that completes during the
   reset is dropped and counts no alarm,
 * the table clear starts. It writes zero into every word of both tables in
@@ -385,7 +442,7 @@ over from a line cut by the reset must not be sent.
 A ring reset (``ring_rst_n`` alone) clears the ring node, its read buffer,
 its held command and its side of both handshakes. A write not yet applied
 is lost. Fills and branch checks go on unaffected, and no main-domain
-register changes.
+register changes, so ``strict`` keeps its value.
 
 When both resets are applied together, both sets of actions take place.
 
@@ -425,3 +482,23 @@ domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``; chain 8 is the
 ring chain. The scan flops have only an inverted output, so each chain
 inverts the shifted data an odd or even number of times, as recorded with
 the layout.
+
+12 Changes from Release 1.0
+===========================
+
+Release 1.1 adds strict mode and changes no port, timing figure or frame
+format. The differences seen at the interface are given in the table below.
+
+======================================  ==============  ==============================
+Item                                    Release 1.0     Release 1.1
+======================================  ==============  ==============================
+Control bit 1 (section 6.1)             ignored         ``strict``
+Status bit 6 (section 6.2)              0               ``strict``
+Line outside the window (section 3.4)   pass, no alarm  in strict mode abort and a
+                                                        fill alarm, otherwise pass
+Target outside the window (section 4)   pass, no alarm  in strict mode abort and a
+                                                        branch alarm, otherwise pass
+======================================  ==============  ==============================
+
+With control bit 1 written as 0, release 1.1 behaves at its ports and in
+its registers as release 1.0 does.

@@ -26,8 +26,9 @@ implementation behind it: units, memories, clocking, floorplan and the
 derivation of the budgets.
 
 Decryption, the origin of the key and the fetch unit itself are outside the
-block. Lines outside the protected window pass without a check, so the code
-to be protected must lie inside the window.
+block. Lines and branch targets outside the protected window pass without a
+check, so the code to be protected must lie inside the window. Release 1.1
+adds a strict mode, in which they abort instead (section 12).
 
 2 Function
 ==========
@@ -130,8 +131,8 @@ Module                       Function
 ``fic_verdict_tracker``      in-flight count per ID, verdict register, fill
                              alarms
 ``fic_branch_checker``       branch pipeline, eight bitmap banks, slot select
-``fic_cfg_regs``             enable, window base, status, alarm counters
-                             (main domain)
+``fic_cfg_regs``             enable, strict, window base, status, alarm
+                             counters (main domain)
 ``fic_ring_node``            byte forwarding, frame decode, read buffer
                              (ring domain)
 ``fic_ring_cdc``             write commands to main, snapshots to ring
@@ -769,3 +770,107 @@ hold-buffer share and the floorplan and scan targets. The four-state check
 starts from an unknown state and applies both resets in the orders that
 Cunene-FIC Interface, section 8.2 allows (Cunene-FIC Design Review,
 case V1).
+
+12 Release 1.1: Strict Window
+=============================
+
+12.1 Function
+-------------
+
+Code outside the protected window is not authenticated, so release 1.1 lets
+the secure boot loader ask that fills and branch targets outside the window
+abort. Control bit 1 is ``strict``, taken from the write that is accepted as
+the enable and cleared only by a main reset. In strict mode a line outside
+the window aborts and counts a fill alarm, and a target outside the window
+aborts and counts a branch alarm. Status bit 6 shows ``strict``. The rules
+are given in Cunene-FIC Interface, sections 3.4, 4, 6.1 and 6.2, and the
+enable value of each setting in Cunene-FIC Integration Notes, section 6.
+
+A line outside the window still takes a lane and is hashed, so verdict
+order, fill latency and throughput are unchanged. A branch verdict still
+comes exactly 4 cycles after its check. The change needs no new port, pin,
+macro or clock, and it keeps the outline and the pin order.
+
+12.2 Logic
+----------
+
+Each change is made at the register with the smallest fan-in cone, because
+every cone that the ECO changes is swept and placed again (section 12.3).
+The registers that change or are added are given in the table below, by
+their RTL names.
+
+=======================  =======================  ================================
+Register                 Module                   Release 1.1 logic
+=======================  =======================  ================================
+``fill_verdict_pass``    ``fic_verdict_tracker``  ``!duplicate && (in_window ?
+                                                  match : !strict)``
+``alarm_fill``           ``fic_verdict_tracker``  ``valid && !duplicate &&
+                                                  (in_window ? !match : strict)``
+``stage2_in_window``     ``fic_branch_checker``   ``stage1_in_window | strict``
+``strict`` (new)         ``fic_cfg_regs``         bit 1 of the accepted enable
+                                                  write, 0 in main reset
+``snapshot_held[75]``    ``fic_ring_cdc``         ``strict``, main domain
+(new)
+``ring_snapshot[75]``    ``fic_ring_cdc``         ``snapshot_held[75]``, ring
+(new)                                             domain
+=======================  =======================  ================================
+
+The branch verdict registers (``verdict_pass`` and ``alarm_branch``) read
+the 512 read-data pins of the bitmap banks through the bank and bit
+selects, a cone of several hundred cells on the SRAM-to-register path that
+holds the branch latency at 4 (section 7.5). Their cone must not change,
+and neither must the bank requests. Instead ``stage2_in_window``, which
+carries the in-window flag into the verdict stage, takes ``strict`` as
+well, while the bank requests and the bank select of the read path keep
+the real in-window flag. In strict mode a target outside the window thus reads no bank, finds
+its bit at 0 and aborts with a branch alarm, in the same 4 cycles. The fill
+verdict and alarm registers each take one more term, in cones of a few
+tens of cells.
+
+The snapshot was 75 bits wide with no spare, so status bit 6 adds one bit
+to the held snapshot in each domain. The new bit is bit 75, at the top of
+the snapshot, so that every older bit keeps its register and its name. It
+crosses with the rest of the held snapshot, under the same scheme and bound
+(section 10). ``strict`` changes only while the block is not active, but it
+is timed as an ordinary register, with no exception. The change thus adds
+three registers, two in the main domain and one in the ring domain, and
+removes and renames none.
+
+12.3 Implementation
+-------------------
+
+The change is made as an ECO on the routed database of release 1.0. The
+release 1.0 RTL, scripts and constraints stay as they are, so that ``make``
+still rebuilds the release 1.0 database. The change to the RTL, the
+reference model and the testbench is carried as a patch in ``eco/``, which
+``make`` applies to a copy in the build folder.
+
+The copy is synthesized, and the fan-in cones of the changed registers
+replace the old ones in the routed database, found by register name. New
+cells are placed in free sites with every existing cell locked. The new
+registers are scan flops, stitched into an existing chain of their own
+clock, and each new clock sink joins the tree at a nearby buffer of its own
+gate or of the root branch. The ECO writes a new scan chain table from its
+own database (lengths, order and data sense), which the scan shift check
+and the hand-off read in place of the table written at global placement.
+The changed nets are routed incrementally, and the fill and the GDS are
+made again.
+
+The ECO has a sign-off configuration of its own, with the same locked
+limits as release 1.0, its own targets on the size of the change, counted
+as cells added plus cells removed, and a frozen table against the release
+1.0 database. That table keeps the outline, the pins and their order, and
+the placement of every cell but those that the ECO adds or removes and the
+fill cells that they replace, each listed with its reason. Release 1.1 is
+made from the ECO database, and every hand-off view is rebuilt from it.
+
+12.4 Verification
+-----------------
+
+The reference model and the testbench take the change with the RTL. Every
+bench run must write control bit 1 on purpose, because the release 1.0
+bench wrote random values into bits 7:1 of its enables. The runs
+``test=strict`` and ``test=strict_workload`` are added for lines and
+targets outside the window in both settings, with random values in bits
+7:2. The checks that cover the change are given with their cases in
+Cunene-FIC Design Review, section 5.

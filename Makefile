@@ -28,8 +28,10 @@ include tools/make.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts global-route route eco final gds equivalence early bench \
+        eco-strict-src eco-strict-synth eco-strict eco-strict-frozen eco-strict-checks signoff-strict \
+        clock-report-strict vt-mix-strict scan-shift-strict four-state-strict equivalence-strict \
         clock-report clock-groups sram-latency vt-mix floorplan-check scan-shift four-state \
-        picture signoff handoff handoff-check handoff-bad \
+        picture signoff handoff handoff-check handoff-check-views handoff-bad \
         sim sim-verilator sim-simulator random-start clean FORCE
 
 all: gds
@@ -127,6 +129,110 @@ final: $(BUILD)/6_final.def $(BUILD)/6_final.v
 gds:   $(BUILD)/6_final.gds
 
 # ------------------------------------------------------------------------------
+# Strict-window ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is the patch in eco/ applied to a copy of the sources. The copy
+# is synthesized on its own, and its changed cones go into the final layout of
+# release 1.0, which stays as it is in $(BUILD).
+STRICT         := build/eco
+STRICT_HANDOFF := build/handoff_strict
+RELEASE        := $(BUILD)
+STRICT_SRC     := $(STRICT)/src
+STRICT_STAMPS  := $(STRICT)/stamps
+STRICT_PATCH   := eco/strict.patch
+STRICT_SOURCES := $(RTL_FILES) $(MODEL_FILES) $(sort $(wildcard model/*.py tb/* tests/*.py tests/cases/*))
+STRICT_RTL      = $(sort $(shell ls $(STRICT_SRC)/rtl/*.sv))
+STRICT_SCRIPTS := flow/eco_strict.tcl scripts/eco_cones.py
+
+$(STRICT_STAMPS)/src.sha: FORCE
+	@$(STAMP) $@ $(STRICT_PATCH) $(STRICT_SOURCES)
+
+# The patch must apply exactly, without fuzz.
+$(STRICT_SRC)/patched: $(STRICT_STAMPS)/src.sha
+	rm -rf $(STRICT_SRC)
+	mkdir -p $(STRICT_SRC)
+	cp -r rtl model tb tests $(STRICT_SRC)
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(STRICT_SRC) -i $(abspath $(STRICT_PATCH))
+	sha256sum $(STRICT_PATCH) > $@
+
+$(STRICT_STAMPS)/synth.sha: $(STRICT_SRC)/patched FORCE
+	@$(STAMP) $@ --text "LANES=$(LANES)" --text "$(SYNTHESIS_VERSION)" \
+	    $(STRICT_RTL) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/make.mk
+
+$(STRICT)/1_synth.v: private BUILD := $(STRICT)
+$(STRICT)/1_synth.v: private LOGS := $(STRICT)/logs
+$(STRICT)/1_synth.v: private RTL_FILES = $(STRICT_RTL)
+$(STRICT)/1_synth.v: $(STRICT_STAMPS)/synth.sha
+	$(call synthesize,$(FUNC_SDC))
+
+# The ECO starts from the final layout of release 1.0, which is also the start
+# of the frozen check, so that every filler it keeps keeps its name.
+STRICT_INPUTS := $(STRICT)/1_synth.v $(RELEASE)/1_synth.v $(RELEASE)/6_final.odb $(RELEASE)/6_final.v
+
+$(STRICT_STAMPS)/eco.sha: $(STRICT_INPUTS) FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "$(ECO_VARIABLES)" \
+	    $(STRICT_INPUTS) $(STRICT_SCRIPTS) $(SDC_FILES) tools/make.mk
+
+$(STRICT)/5_2_strict.odb $(STRICT)/5_2_strict.def $(STRICT)/5_2_strict.scan.rpt $(STRICT)/5_2_strict.frozen.toml &: private BUILD := $(STRICT)
+$(STRICT)/5_2_strict.odb $(STRICT)/5_2_strict.def $(STRICT)/5_2_strict.scan.rpt $(STRICT)/5_2_strict.frozen.toml &: private LOGS := $(STRICT)/logs
+$(STRICT)/5_2_strict.odb $(STRICT)/5_2_strict.def $(STRICT)/5_2_strict.scan.rpt $(STRICT)/5_2_strict.frozen.toml &: $(STRICT_STAMPS)/eco.sha
+	$(call route,flow/eco_strict.tcl,5_2_strict,ECO_RELEASE=$(RELEASE) $(ECO_VARIABLES))
+
+$(STRICT_STAMPS)/final.sha: $(STRICT)/5_2_strict.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(STRICT)/6_final.odb $(STRICT)/6_final.def $(STRICT)/6_final.v $(STRICT)/6_final.gds &: private BUILD := $(STRICT)
+$(STRICT)/6_final.odb $(STRICT)/6_final.def $(STRICT)/6_final.v $(STRICT)/6_final.gds &: private LOGS := $(STRICT)/logs
+$(STRICT)/6_final.odb $(STRICT)/6_final.def $(STRICT)/6_final.v $(STRICT)/6_final.gds &: $(STRICT_STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=5_2_strict $(FINAL_VARIABLES))
+
+eco-strict-src:   $(STRICT_SRC)/patched
+eco-strict-synth: $(STRICT)/1_synth.v
+eco-strict:       $(STRICT)/6_final.gds
+
+# The sign-off of the ECO reads the list of frozen cells from a committed copy,
+# which it compares with the one that the ECO wrote.
+eco-strict-frozen: $(STRICT)/5_2_strict.frozen.toml
+	cp $< signoff/$(DESIGN)_strict.frozen.toml
+
+# Project checks of the ECO layout, with its own chain table and the patched
+# RTL, and its own sign-off run
+STRICT_CONFIG := signoff/$(DESIGN)_strict.toml
+STRICT_CHECKS := clock-report-strict vt-mix-strict scan-shift-strict four-state-strict
+
+clock-report-strict: private BUILD := $(STRICT)
+clock-report-strict: $(STRICT)/6_final.def
+	$(call clock_report,$<)
+
+vt-mix-strict: $(STRICT)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+scan-shift-strict: $(STRICT)/6_final.v $(STRICT)/5_2_strict.scan.rpt
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $^
+
+four-state-strict: $(STRICT)/6_final.v $(STRICT_SRC)/patched
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(STRICT_SRC)/rtl $<
+
+# The ECO netlist against the patched RTL, in functional mode as for release 1.0
+equivalence-strict: private RTL_FILES = $(STRICT_RTL)
+equivalence-strict: private EQUIVALENCE_DIR := $(shell readlink -f build)/eco/equivalence
+equivalence-strict: $(STRICT)/6_final.v $(STRICT)/1_synth.v $(STRICT_SRC)/patched
+	$(call prove_equivalence,$(STRICT)/6_final.v,$(STRICT)/1_synth_stages)
+
+signoff-strict: $(STRICT)/6_final.gds
+	signoff run $(STRICT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/strict
+
+# Every check runs even after one has failed, and the target fails if any did
+eco-strict-checks: $(STRICT)/6_final.gds
+	@failed=""; \
+	for check in $(STRICT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
+	echo "ECO checks passed"
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
@@ -141,18 +247,6 @@ equivalence: $(BUILD)/3_place_detail.v $(BUILD)/1_synth.v
 
 clock-report: $(BUILD)/6_final.def
 	$(call clock_report,$<)
-
-# The latency tolerance rests on the typical-only SRAM views and is an
-# estimate, so it is a record for the integration notes and not a check.
-# SRAM_LATENCY_SPEF_DIR=DIR reads DIR/SS.spef and DIR/FF.spef, such as the
-# parasitics of a sign-off run, in place of its own extraction.
-SRAM_LATENCY_REPORT := build/handoff/clock/$(DESIGN)_sram_latency.rpt
-
-$(SRAM_LATENCY_REPORT): $(BUILD)/6_final.def scripts/sram_latency.tcl scripts/clock_session.tcl $(FUNC_SDC)
-	SRAM_LATENCY_DEF=$< SRAM_LATENCY_WORK=$(BUILD) SRAM_LATENCY_REPORT=$@ \
-	SRAM_LATENCY_THREADS=$(NUM_THREADS) openroad -exit -no_init -no_splash scripts/sram_latency.tcl
-
-sram-latency: $(SRAM_LATENCY_REPORT)
 
 vt-mix: $(BUILD)/6_final.def
 	python3 scripts/vt_mix.py $<
@@ -191,15 +285,24 @@ bench:
 SIGNOFF_CHECKS := clock-report vt-mix floorplan-check scan-shift four-state
 HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 6_final.v,-o $(BUILD)/$(file))
 
+# Release 1.0 is rebuilt and signed off, and release 1.1 is made from it by
+# the ECO and signed off with its own configuration. Each release has its
+# own views.
+STRICT_HELD := $(foreach file,6_final.def 6_final.v 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	$(MAKE) handoff
+	$(MAKE) eco-strict
+	$(MAKE) handoff HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT)
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/full || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $$check || failed="$$failed $$check"; \
 	done; \
+	signoff run $(STRICT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/strict || failed="$$failed signoff-strict"; \
+	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) eco-strict-checks || failed="$$failed eco-strict-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
 	echo "Sign-off and project checks passed"
 
@@ -230,6 +333,9 @@ HANDOFF_SETTINGS = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) HANDOFF_T
 
 # Reports that go out with the views, as make targets of their own
 HANDOFF_REPORTS  = $(CLOCK_GROUPS_REPORT) $(SRAM_LATENCY_REPORT)
+
+# Each set of views keeps the logs of its sessions beside it.
+$(HANDOFF)/%: private LOGS := $(HANDOFF)/logs
 
 # OpenROAD session of the hand-off: $(call handoff_session,LOG,VARIABLES)
 define handoff_session
@@ -280,11 +386,23 @@ $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/sdc/$(DESIGN)_func_%.sdc $(HANDOFF_SP
 # Clock figures of the tag and bitmap banks at each corner
 CLOCK_GROUPS_REPORT := $(HANDOFF)/clock/$(DESIGN)_clock_groups.rpt
 
-$(CLOCK_GROUPS_REPORT): $(BUILD)/6_final.def scripts/clock_groups.tcl scripts/clock_session.tcl $(FUNC_SDC)
-	CLOCK_GROUPS_DEF=$< CLOCK_GROUPS_REPORT=$@ CLOCK_GROUPS_WORK=$(BUILD) \
+$(CLOCK_GROUPS_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/clock_groups.tcl scripts/clock_session.tcl $(FUNC_SDC)
+	CLOCK_GROUPS_DEF=$< CLOCK_GROUPS_REPORT=$@ CLOCK_GROUPS_WORK=$(HANDOFF_SOURCE) \
 	openroad -exit -no_init -no_splash scripts/clock_groups.tcl
 
 clock-groups: $(CLOCK_GROUPS_REPORT)
+
+# The latency tolerance rests on the typical-only SRAM views and is an
+# estimate, so it is a record for the integration notes and not a check.
+# SRAM_LATENCY_SPEF_DIR=DIR reads DIR/SS.spef and DIR/FF.spef, such as the
+# parasitics of a sign-off run, in place of its own extraction.
+SRAM_LATENCY_REPORT := $(HANDOFF)/clock/$(DESIGN)_sram_latency.rpt
+
+$(SRAM_LATENCY_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/sram_latency.tcl scripts/clock_session.tcl $(FUNC_SDC)
+	SRAM_LATENCY_DEF=$< SRAM_LATENCY_WORK=$(HANDOFF_SOURCE) SRAM_LATENCY_REPORT=$@ \
+	SRAM_LATENCY_THREADS=$(NUM_THREADS) openroad -exit -no_init -no_splash scripts/sram_latency.tcl
+
+sram-latency: $(SRAM_LATENCY_REPORT)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@find $(HANDOFF) -type f | sort
@@ -294,7 +412,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 # the first fails.
 HANDOFF_REFERENCE ?= $(SIGNOFF)/full
 
-handoff-check: handoff
+handoff-check-views: handoff
 	@mkdir -p $(HANDOFF)/checks
 	@failed=""; \
 	python3 scripts/check_handoff_sdc.py --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF) \
@@ -302,6 +420,16 @@ handoff-check: handoff
 	    $(HANDOFF_SDC) || failed="$$failed constraints"; \
 	python3 scripts/check_timing_model.py --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
 	    --timer-libs $(TIMER_LIB_DIR) --table $(HANDOFF)/checks/models.txt || failed="$$failed models"; \
+	if [ -n "$$failed" ]; then echo "Hand-off checks of $(HANDOFF) failed:$$failed"; exit 1; fi; \
+	echo "Hand-off checks of $(HANDOFF) passed"
+
+# The views of release 1.0 against its sign-off, and those of release 1.1
+# against the sign-off of the ECO
+handoff-check:
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-check-views || failed="$$failed release-1.0"; \
+	$(MAKE) --no-print-directory handoff-check-views HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT) \
+	    HANDOFF_REFERENCE=$(SIGNOFF)/strict || failed="$$failed release-1.1"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
 
@@ -350,6 +478,6 @@ random-start:
 
 # build is a link into the machine's cache, so only its contents go.
 clean:
-	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(TIMER_LIB_DIR) build/sim build/random_start
+	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(STRICT) $(STRICT_HANDOFF) $(TIMER_LIB_DIR) build/sim build/random_start
 
 FORCE:

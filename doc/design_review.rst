@@ -411,28 +411,27 @@ H3    medium    The SRAM views carry no         None until a real view exists.  
 Cases E1 to E4 come from a review of the strict-window change of release
 1.1 (Cunene-FIC Specification, section 12) against the released interface
 and RTL, made before the change. The change was planned with their fixes.
-The rows name the release 1.1 bench runs, the ECO run (Run 012), the
+The rows name the release 1.1 bench runs, the ECO run (Run 013), the
 ``frozen`` check of the ECO sign-off (``signoff/cunene_fic_strict.toml``)
-and the scan shift run on the ECO database. None of them had been made when
-the rows were written, so no row is given as passed.
+and the scan shift run on the ECO database, with their results.
 
 ====  ========  ==============================  ==============================  ========================  ========================
 Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
 ====  ========  ==============================  ==============================  ========================  ========================
-E1    high      Strict logic in the branch      ``stage2_in_window`` takes      Run 012 (size of the      not run
-                verdict registers changes       ``in_window | strict``, and     change, slack of the
-                their whole cone, which is the  the bank requests and the bank  branch path before and
-                bitmap read path. That path     select keep the real flag. A    after the ECO),
-                ORs eight 64-bit bank outputs   target outside the window in    ``test=strict`` (targets
-                and selects one bit of 64,      strict mode reads no bank,      outside the window in
-                several hundred cells between   finds its bit at 0 and aborts.  both settings, verdict 4
+E1    high      Strict logic in the branch      ``stage2_in_window`` takes      Run 013 (size of the      passed (Run 013): 4
+                verdict registers changes       ``in_window | strict``, and     change, slack of the      cones changed, none of
+                their whole cone, which is the  the bank requests and the bank  branch path before and    them the verdict or
+                bitmap read path. That path     select keep the real flag. A    after the ECO),           alarm registers, setup
+                ORs eight 64-bit bank outputs   target outside the window in    ``test=strict`` (targets  of ``stage2_in_window``
+                and selects one bit of 64,      strict mode reads no bank,      outside the window in     +589.2 to +499.8 ps;
+                several hundred cells between   finds its bit at 0 and aborts.  both settings, verdict 4  ``test=strict`` passed
                 the macros and the verdict      The verdict registers and the   cycles after the check)
                 registers, and it holds the     read path keep their logic
                 branch latency at 4. The ECO    (Cunene-FIC Specification,
                 would place it again.           section 12.2).
 
-E2    high      Release 1.0 ignores control     Release 1.1 states the change   ``test=strict`` and       not run
-                bits 7:1, and its bench writes  of interface (Cunene-FIC        ``test=strict_workload``
+E2    high      Release 1.0 ignores control     Release 1.1 states the change   ``test=strict`` and       passed, both runs (Run
+                bits 7:1, and its bench writes  of interface (Cunene-FIC        ``test=strict_workload``  013)
                 random values there with each   Interface, sections 6.1 and     (both settings, random
                 enable. A loader written the    12). Bits 7:2 stay ignored,     values in bits 7:2)
                 same way sets ``strict`` on     the integration notes give the
@@ -441,19 +440,19 @@ E2    high      Release 1.0 ignores control     Release 1.1 states the change   
                 outside the window then         purpose.
                 aborts.
 
-E3    medium    A cone swap removes the old     The frozen table of the ECO     ``frozen`` check of the   not run
-                gates of the fill verdict and   sign-off lists every cell that  ECO sign-off, size of
-                alarm registers, and a frozen   the ECO adds or removes under   the change in Run 012
-                placement check that allows no  ``except``, each with its
+E3    medium    A cone swap removes the old     The frozen table of the ECO     ``frozen`` check of the   passed (Run 013): 7
+                gates of the fill verdict and   sign-off lists every cell that  ECO sign-off, size of     removed cells listed, 36
+                alarm registers, and a frozen   the ECO adds or removes under   the change in Run 013     cells added and removed
+                placement check that allows no  ``except``, each with its                                 against a goal of 61
                 removed cell fails on them.     reason, and the size target of
                                                 the change counts cells added
                                                 and removed.
 
-E4    medium    The change adds three flops,    The ECO writes a new chain      scan shift simulation     not run
-                ``strict`` and two snapshot     table from its own database     through every chain on
-                bits, one of them in chain 8.   (lengths, order and data        the ECO database, with
-                The scan shift check reads      sense), and the scan shift      the chain table that the
-                chain lengths and data sense    check and the hand-off read     ECO writes
+E4    medium    The change adds three flops,    The ECO writes a new chain      scan shift simulation     passed, 9 chains with
+                ``strict`` and two snapshot     table from its own database     through every chain on    the ECO's table; the
+                bits, one of them in chain 8.   (lengths, order and data        the ECO database, with    placement table fails
+                The scan shift check reads      sense), and the scan shift      the chain table that the  on chains 3, 4 and 8
+                chain lengths and data sense    check and the hand-off read     ECO writes                (Run 013)
                 from the table written at       it.
                 global placement, which the
                 ECO does not run again, so

@@ -455,23 +455,27 @@ The block has full scan in nine chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the scan ports are on the east edge. The scan flops
 have only an inverted output, so a chain passes the shifted data through
 unchanged or inverted, by the count of its flops and of the inverters
-between them. The chains of the final layout are given in the table below,
-as traced by the scan shift check.
+between them. The chains of both releases are given in the table below, as
+traced by the scan shift check. The release 1.1 ECO stitched its three new
+flops into chains of their own clock (chains 3 and 4 in the main domain and
+chain 8), so those three grew by one flop and their data sense changed. The
+other chains are those of release 1.0.
 
-=====  ============  =====  ========  ==========================================
-Chain  Clock         Flops  Data out  Registers
-=====  ============  =====  ========  ==========================================
-0      ``clk``       664    true      main domain
-1      ``clk``       665    inverted  main domain
-2      ``clk``       665    inverted  main domain
-3      ``clk``       665    inverted  main domain
-4      ``clk``       664    true      main domain
-5      ``clk``       665    inverted  main domain
-6      ``clk``       665    inverted  main domain
-7      ``clk``       665    inverted  main domain
-8      ``ring_clk``  415    inverted  ring node and the ring side of the
-                                      crossing
-=====  ============  =====  ========  ==========================================
+=====  ============  ===========  ===========  ===========  ===========  =====================================
+Chain  Clock         Flops 1.0    Data out     Flops 1.1    Data out     Registers
+                                  1.0                       1.1
+=====  ============  ===========  ===========  ===========  ===========  =====================================
+0      ``clk``       664          true         664          true         main domain
+1      ``clk``       665          inverted     665          inverted     main domain
+2      ``clk``       665          inverted     665          inverted     main domain
+3      ``clk``       665          inverted     666          true         main domain
+4      ``clk``       664          true         665          inverted     main domain
+5      ``clk``       665          inverted     665          inverted     main domain
+6      ``clk``       665          inverted     665          inverted     main domain
+7      ``clk``       665          inverted     665          inverted     main domain
+8      ``ring_clk``  415          inverted     416          true         ring node and the ring side of the
+                                                                         crossing
+=====  ============  ===========  ===========  ===========  ===========  =====================================
 
 ``scan_en`` is high only in shift. It enables every clock gate and holds the
 macros' chip enable and write enable low, so shift leaves the tables
@@ -480,10 +484,9 @@ of the period (2 ns) outside the block, in and out. The chain order is
 set at placement, so the lengths and the data sense above belong to this layout and are
 written again with each new one (``make scan-shift``).
 
-The table above is that of release 1.0. The release 1.1 ECO stitches its
-three new flops into existing chains of their clock, two in the main domain
-and one in chain 8, and writes a new chain table from its own database,
-which replaces this one for release 1.1.
+The chain table of release 1.1 is written by the ECO from its own database
+(``build/eco/5_2_strict.scan.rpt``), and the scan shift check of the ECO
+layout reads it (``make scan-shift-strict``).
 
 9 Power
 =======

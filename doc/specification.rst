@@ -872,5 +872,28 @@ bench run must write control bit 1 on purpose, because the release 1.0
 bench wrote random values into bits 7:1 of its enables. The runs
 ``test=strict`` and ``test=strict_workload`` are added for lines and
 targets outside the window in both settings, with random values in bits
-7:2. The checks that cover the change are given with their cases in
-Cunene-FIC Design Review, section 5.
+7:2. The sign-off command takes at most 12 bench runs, so in release 1.1 a
+run may name several tests, with a main reset between them, and
+``test=enable,reload`` and ``test=resets,cdc`` each run two tests of
+release 1.0 in full. The 12 runs of release 1.1 are listed in the table
+below.
+
+==============================  ===============================================
+Run                             Contents
+==============================  ===============================================
+``test=workload``               workload, strict at 0
+``test=integrity``              line integrity, strict at 0
+``test=dup_id``                 fill ID already in flight
+``test=enable,reload``          enable rules, then table reload
+``test=counters``               alarm counters and saturation
+``test=ring``                   ring frames and chain
+``test=resets,cdc``             each reset alone, then the crossing
+``test=random`` (seeds 1 to 3)  random traffic, three runs
+``test=strict``                 verdict table and branch rule in both settings,
+                                control writes, resets and counts
+``test=strict_workload``        workload with strict at 1, counts and
+                                throughput
+==============================  ===============================================
+
+The checks that cover the change are given with their cases in Cunene-FIC
+Design Review, section 5.

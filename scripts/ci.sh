@@ -44,6 +44,11 @@ step gf_kat       python3 tests/check_gf_kat.py
 step function     signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step random_start make random-start
 
+# Release 1.1 on the patched copy, through the configuration of the ECO
+step strict_model    bash -c "make eco-strict-src && python3 -m unittest discover -s build/eco/src/model -p 'test_*.py'"
+step strict_function signoff run signoff/cunene_fic_strict.toml --only lock,design,bench,mutants,coverage \
+                     --out build/signoff/ci_strict
+
 # Flow through placement
 step place        make place NUM_THREADS="$THREADS"
 step floorplan    make floorplan-check

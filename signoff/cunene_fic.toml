@@ -40,14 +40,15 @@ model = ["rtl/models/fakeram_256x64.sv"]
 # Released views
 # ------------------------------------------------------------------------------
 
-# The abstract and the timing models are committed, and each sign-off
-# compares them with the ones that the hand-off build writes again.
+# The abstract and the timing models of release 1.0 are committed in
+# views/1.0, and each sign-off compares them with the ones that the hand-off
+# build writes again.
 [[rebuilt]]
-committed = "views/cunene_fic.lef"
+committed = "views/1.0/cunene_fic.lef"
 built     = "build/handoff/lef/cunene_fic.lef"
 
 [[rebuilt]]
-committed = "views/cunene_fic_*.lib"
+committed = "views/1.0/cunene_fic_*.lib"
 built     = "build/handoff/lib/cunene_fic_*.lib"
 
 # ------------------------------------------------------------------------------

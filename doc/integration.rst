@@ -31,12 +31,17 @@ are those of the release 1.0 layout (Run 010).
 2 Views
 =======
 
-The views are written by ``make handoff`` from the routed database into
-``build/handoff/``, which builds the layout first if it is missing
-(``make gds``). They are listed in the table below. The LEF abstract and the
-three timing models are also committed in ``views/``, and every sign-off
-compares those copies with the ones it builds again. The GDS, netlist,
-parasitics and constraints are not kept in the repository.
+The views of release 1.1 are written by ``make handoff
+HANDOFF=build/handoff_strict HANDOFF_SOURCE=build/eco`` from the ECO
+layout into ``build/handoff_strict/``, and those of release 1.0.1 by ``make
+handoff`` from the release 1.0 layout into ``build/handoff/``. ``make
+signoff`` writes both, after building the layouts. The files of one
+release are listed in the table below. The LEF abstract and the three timing
+models of release 1.1 are also committed in ``views/``, and those of release
+1.0.1 in ``views/1.0/``, and the sign-off of each release compares its
+copies with the ones it builds again. The LEF pins of the two releases are
+the same, in shape and order. The GDS, netlist, parasitics and constraints
+are not kept in the repository.
 
 ==================================  ===========================================
 View                                File in ``build/handoff/``
@@ -106,8 +111,8 @@ clock-to-output of every output group, and fails on any figure that is
 optimistic or more than 1% or 2 ps pessimistic, and on any arc of a reset
 input. ``python3 tests/cases/handoff_bad.py`` gives the checks a shifted
 port delay, an optimistic model arc and a clocked reset arc, and requires
-each to fail on exactly that item. The results of release 1.0.1 are
-recorded in Run 012.
+each to fail on exactly that item. The results are recorded in Run 012 for
+release 1.0.1 and in Run 013 for release 1.1.
 
 3 Pins
 ======
@@ -316,15 +321,16 @@ from the reset source to the block's pin with
 
 and the same for ``ring_rst_n``, where BUDGET is the bound less the path
 inside the block. The budgets of each mode and corner are given in the table
-below, from the model check of Run 012 (path inside the block at SS, TT and
-FF: 45.9, 31.7 and 24.8 ps for ``rst_n``, 41.5, 28.3 and 24.3 ps for
-``ring_rst_n``). Hold does not apply to either reset.
+below, from the model check of release 1.1 in Run 013 (path inside the block
+at SS, TT and FF: 45.9, 31.6 and 24.7 ps for ``rst_n``, 41.5, 28.3 and
+24.3 ps for ``ring_rst_n``). Those of release 1.0.1 (Run 012) differ by
+0.03 ps at most. Hold does not apply to either reset.
 
 ==============  =====  ========  ==========  ==========  ==========
 Reset           Mode   Bound     SS budget   TT budget   FF budget
 ==============  =====  ========  ==========  ==========  ==========
-``rst_n``       func   889 ps    843.1 ps    857.3 ps    864.2 ps
-``rst_n``       shift  2,889 ps  2,843.1 ps  2,857.3 ps  2,864.2 ps
+``rst_n``       func   889 ps    843.1 ps    857.4 ps    864.3 ps
+``rst_n``       shift  2,889 ps  2,843.1 ps  2,857.4 ps  2,864.3 ps
 ``ring_rst_n``  func   4,889 ps  4,847.5 ps  4,860.7 ps  4,864.7 ps
 ``ring_rst_n``  shift  2,889 ps  2,847.5 ps  2,860.7 ps  2,864.7 ps
 ==============  =====  ========  ==========  ==========  ==========

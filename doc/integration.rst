@@ -22,15 +22,26 @@ The figures in these notes are derived, and the measured ones are recorded
 with the runs. Section 11 lists the figures that stay estimates after the
 views exist.
 
+These notes cover release 1.1, which adds a strict mode for code outside
+the protected window (Cunene-FIC Interface, section 12). Release 1.1 is
+made as an ECO on the routed database of release 1.0, and every view is
+rebuilt from the ECO database. The measured figures of sections 4, 8 and 9
+are those of the release 1.0 layout (Run 010).
+
 2 Views
 =======
 
-The views are written by ``make handoff`` from the routed database into
-``build/handoff/``, which builds the layout first if it is missing
-(``make gds``). They are listed in the table below. The LEF abstract and the
-three timing models are also committed in ``views/``, and every sign-off
-compares those copies with the ones it builds again. The GDS, netlist,
-parasitics and constraints are not kept in the repository.
+The views of release 1.1 are written by ``make handoff
+HANDOFF=build/handoff_strict HANDOFF_SOURCE=build/eco`` from the ECO
+layout into ``build/handoff_strict/``, and those of release 1.0.1 by ``make
+handoff`` from the release 1.0 layout into ``build/handoff/``. ``make
+signoff`` writes both, after building the layouts. The files of one
+release are listed in the table below. The LEF abstract and the three timing
+models of release 1.1 are also committed in ``views/``, and those of release
+1.0.1 in ``views/1.0/``, and the sign-off of each release compares its
+copies with the ones it builds again. The LEF pins of the two releases are
+the same, in shape and order. The GDS, netlist, parasitics and constraints
+are not kept in the repository.
 
 ==================================  ===========================================
 View                                File in ``build/handoff/``
@@ -100,8 +111,8 @@ clock-to-output of every output group, and fails on any figure that is
 optimistic or more than 1% or 2 ps pessimistic, and on any arc of a reset
 input. ``python3 tests/cases/handoff_bad.py`` gives the checks a shifted
 port delay, an optimistic model arc and a clocked reset arc, and requires
-each to fail on exactly that item. The results of release 1.0.1 are
-recorded in Run 012.
+each to fail on exactly that item. The results are recorded in Run 012 for
+release 1.0.1 and in Run 013 for release 1.1.
 
 3 Pins
 ======
@@ -226,7 +237,7 @@ Verdict data              ``*_pass``, ``*_id`` and ``*_tag``    unchanged
 ``ring_out_valid``        frames; a write in flight is dropped  been low for one cycle; a frame
                                                                 cut by the reset is discarded
 Key, base, enable,        cleared; the table clear starts       unchanged; a write not yet applied
-counters                                                        is lost
+``strict``, counters                                            is lost
 ========================  ====================================  ====================================
 
 After a main reset the fetch unit must start with a first beat (section 5).
@@ -310,15 +321,16 @@ from the reset source to the block's pin with
 
 and the same for ``ring_rst_n``, where BUDGET is the bound less the path
 inside the block. The budgets of each mode and corner are given in the table
-below, from the model check of Run 012 (path inside the block at SS, TT and
-FF: 45.9, 31.7 and 24.8 ps for ``rst_n``, 41.5, 28.3 and 24.3 ps for
-``ring_rst_n``). Hold does not apply to either reset.
+below, from the model check of release 1.1 in Run 013 (path inside the block
+at SS, TT and FF: 45.9, 31.6 and 24.7 ps for ``rst_n``, 41.5, 28.3 and
+24.3 ps for ``ring_rst_n``). Those of release 1.0.1 (Run 012) differ by
+0.03 ps at most. Hold does not apply to either reset.
 
 ==============  =====  ========  ==========  ==========  ==========
 Reset           Mode   Bound     SS budget   TT budget   FF budget
 ==============  =====  ========  ==========  ==========  ==========
-``rst_n``       func   889 ps    843.1 ps    857.3 ps    864.2 ps
-``rst_n``       shift  2,889 ps  2,843.1 ps  2,857.3 ps  2,864.2 ps
+``rst_n``       func   889 ps    843.1 ps    857.4 ps    864.3 ps
+``rst_n``       shift  2,889 ps  2,843.1 ps  2,857.4 ps  2,864.3 ps
 ``ring_rst_n``  func   4,889 ps  4,847.5 ps  4,860.7 ps  4,864.7 ps
 ``ring_rst_n``  shift  2,889 ps  2,847.5 ps  2,860.7 ps  2,864.7 ps
 ==============  =====  ========  ==========  ==========  ==========
@@ -345,8 +357,10 @@ ports is given in Cunene-FIC Interface, sections 3 and 4.
    treat them as flushed.
 5. ``fill_ready`` and ``br_ready`` are low from the reset until the block is
    active, and no transfer is taken while they are low.
-6. Lines outside the protected window pass without a check, so the
-   protected code must lie inside the window.
+6. Lines and branch targets outside the protected window pass without a
+   check, unless the loader has set strict mode (section 6), in which case
+   they abort. The protected code must lie inside the window in either
+   setting.
 
 6 Loader and Secure Boot
 ========================
@@ -365,8 +379,11 @@ Step  Frame                                       Wait for
 5     write 2,048 bitmap words (group 4,          none
       11 bytes)
 6     read ``proto_alarms`` (group 5, index 2)    0, so no write was dropped
-7     write control, bit 0 set (group 0)          none
-8     read status, repeated                       ``active`` (bit 1) set
+7     write control (group 0), the enable value   none
+      of the table below
+8     read status, repeated                       ``active`` (bit 1) set,
+                                                  ``strict`` (bit 6) as
+                                                  written
 ====  ==========================================  ============================
 
 The ring side zeroes ``clear_done`` in its snapshot when it sees a main
@@ -382,6 +399,28 @@ A refused enable changes nothing and counts a protocol alarm. The loader
 can read the status, correct the key or the base, and write the enable
 again. Once accepted, the enable holds until the next main reset, and the
 tables, the key and the base can no longer be written.
+
+The enable value selects the setting, as given in the table below. Bits 7:2
+are ignored and should be written as 0.
+
+==========================  =============  ==================================
+Setting                     Enable value   Outside the window
+==========================  =============  ==================================
+Release 1.0 behaviour       0x01           lines and branch targets pass,
+                                           no alarm
+Strict window               0x03           lines and branch targets abort,
+                                           each counts a fill or branch alarm
+==========================  =============  ==================================
+
+Release 1.0 ignored bits 7:1 of the control byte, so a loader written for
+it may set bit 1 (by writing 0xFF, for example). On release 1.1 such a
+loader sets strict mode, and every fill and branch outside the window then
+aborts. A loader must therefore write bit 1 as 0 for the release 1.0
+behaviour. The setting is taken with the accepted enable and holds until
+the next main reset, so a wrong setting can be mended only by a main reset
+and a new load. A release 1.0 block takes 0x03 as a plain enable and reads
+status bit 6 as 0, so a loader that writes 0x03 can tell at step 8 whether
+strict mode was taken.
 
 With one idle cycle between frames, the tables take 2,048 x 20 +
 2,048 x 12 = 65,536 ``ring_clk`` cycles, about 0.66 ms at 100 MHz. The four
@@ -422,23 +461,27 @@ The block has full scan in nine chains. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the scan ports are on the east edge. The scan flops
 have only an inverted output, so a chain passes the shifted data through
 unchanged or inverted, by the count of its flops and of the inverters
-between them. The chains of the final layout are given in the table below,
-as traced by the scan shift check.
+between them. The chains of both releases are given in the table below, as
+traced by the scan shift check. The release 1.1 ECO stitched its three new
+flops into chains of their own clock (chains 3 and 4 in the main domain and
+chain 8), so those three grew by one flop and their data sense changed. The
+other chains are those of release 1.0.
 
-=====  ============  =====  ========  ==========================================
-Chain  Clock         Flops  Data out  Registers
-=====  ============  =====  ========  ==========================================
-0      ``clk``       664    true      main domain
-1      ``clk``       665    inverted  main domain
-2      ``clk``       665    inverted  main domain
-3      ``clk``       665    inverted  main domain
-4      ``clk``       664    true      main domain
-5      ``clk``       665    inverted  main domain
-6      ``clk``       665    inverted  main domain
-7      ``clk``       665    inverted  main domain
-8      ``ring_clk``  415    inverted  ring node and the ring side of the
-                                      crossing
-=====  ============  =====  ========  ==========================================
+=====  ============  ===========  ===========  ===========  ===========  =====================================
+Chain  Clock         Flops 1.0    Data out     Flops 1.1    Data out     Registers
+                                  1.0                       1.1
+=====  ============  ===========  ===========  ===========  ===========  =====================================
+0      ``clk``       664          true         664          true         main domain
+1      ``clk``       665          inverted     665          inverted     main domain
+2      ``clk``       665          inverted     665          inverted     main domain
+3      ``clk``       665          inverted     666          true         main domain
+4      ``clk``       664          true         665          inverted     main domain
+5      ``clk``       665          inverted     665          inverted     main domain
+6      ``clk``       665          inverted     665          inverted     main domain
+7      ``clk``       665          inverted     665          inverted     main domain
+8      ``ring_clk``  415          inverted     416          true         ring node and the ring side of the
+                                                                         crossing
+=====  ============  ===========  ===========  ===========  ===========  =====================================
 
 ``scan_en`` is high only in shift. It enables every clock gate and holds the
 macros' chip enable and write enable low, so shift leaves the tables
@@ -446,6 +489,10 @@ intact. Shift runs at 200 MHz on both clocks, and the scan ports have 40%
 of the period (2 ns) outside the block, in and out. The chain order is
 set at placement, so the lengths and the data sense above belong to this layout and are
 written again with each new one (``make scan-shift``).
+
+The chain table of release 1.1 is written by the ECO from its own database
+(``build/eco/5_2_strict.scan.rpt``), and the scan shift check of the ECO
+layout reads it (``make scan-shift-strict``).
 
 9 Power
 =======

@@ -16,3 +16,21 @@ cunene_fic,setup_slack_ns,0.124916
 cunene_fic,synth_cells,40434
 cunene_fic,timed_endpoints,26396
 cunene_fic,wire_length_um,416897
+cunene_fic_strict,bench_branch_cycles_per_check,1
+cunene_fic_strict,bench_branch_latency,4
+cunene_fic_strict,bench_fill_cycles_per_line,4
+cunene_fic_strict,bench_fill_latency,11
+cunene_fic_strict,cell_area_um2,6391.73
+cunene_fic_strict,core_area_um2,43099.9
+cunene_fic_strict,die_area_um2,44026.2
+cunene_fic_strict,eco_cells_changed,36
+cunene_fic_strict,excepted_endpoints,908
+cunene_fic_strict,exceptions,14
+cunene_fic_strict,hold_slack_ns,0.003379
+cunene_fic_strict,max_delays_ns,8.667
+cunene_fic_strict,period_ns,0.889
+cunene_fic_strict,power_mw,76.9172
+cunene_fic_strict,setup_slack_ns,0.124857
+cunene_fic_strict,synth_cells,40338
+cunene_fic_strict,timed_endpoints,26408
+cunene_fic_strict,wire_length_um,417842

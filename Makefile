@@ -29,7 +29,8 @@ include tools/make.mk
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts global-route route eco final gds equivalence early bench \
         eco-strict-src eco-strict-synth eco-strict eco-strict-frozen eco-strict-checks signoff-strict \
-        clock-report-strict vt-mix-strict scan-shift-strict four-state-strict equivalence-strict \
+        clock-report-strict vt-mix-strict floorplan-check-strict scan-shift-strict four-state-strict \
+        random-start-strict equivalence-strict \
         clock-report clock-groups sram-latency vt-mix floorplan-check scan-shift four-state \
         picture signoff handoff handoff-check handoff-check-views handoff-bad \
         sim sim-verilator sim-simulator random-start clean FORCE
@@ -199,7 +200,8 @@ eco-strict-frozen: $(STRICT)/5_2_strict.frozen.toml
 # Project checks of the ECO layout, with its own chain table and the patched
 # RTL, and its own sign-off run
 STRICT_CONFIG := signoff/$(DESIGN)_strict.toml
-STRICT_CHECKS := clock-report-strict vt-mix-strict scan-shift-strict four-state-strict
+STRICT_CHECKS := clock-report-strict vt-mix-strict floorplan-check-strict scan-shift-strict four-state-strict \
+                 random-start-strict
 
 clock-report-strict: private BUILD := $(STRICT)
 clock-report-strict: $(STRICT)/6_final.def
@@ -207,6 +209,16 @@ clock-report-strict: $(STRICT)/6_final.def
 
 vt-mix-strict: $(STRICT)/6_final.def
 	python3 scripts/vt_mix.py $<
+
+# The ECO keeps the floorplan of release 1.0, and its final DEF holds the
+# pins, macros and the chains that it stitched.
+floorplan-check-strict: $(BUILD)/2_floorplan.def $(STRICT)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(STRICT)/6_final.def
+
+random-start-strict: $(STRICT_SRC)/patched
+	SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	    scripts/random_start.sh $(STRICT_SRC)/tb/runs.txt $(STRICT)/random_start $(STRICT_RTL) \
+	    $(sort $(wildcard $(STRICT_SRC)/rtl/models/*.sv)) $(STRICT_SRC)/tb/cunene_fic_tb.sv
 
 scan-shift-strict: $(STRICT)/6_final.v $(STRICT)/5_2_strict.scan.rpt
 	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $^

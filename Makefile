@@ -236,10 +236,11 @@ signoff-strict: $(STRICT)/6_final.gds
 	signoff run $(STRICT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/strict
 
 # Every check runs even after one has failed, and the target fails if any did
+# make passes no -o to a nested make, so each check holds both layouts itself.
 eco-strict-checks: $(STRICT)/6_final.gds
 	@failed=""; \
 	for check in $(STRICT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ECO checks failed:$$failed"; exit 1; fi; \
 	echo "ECO checks passed"
@@ -300,7 +301,7 @@ HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 
 # Release 1.0 is rebuilt and signed off, and release 1.1 is made from it by
 # the ECO and signed off with its own configuration. Each release has its
 # own views.
-STRICT_HELD := $(foreach file,6_final.def 6_final.v 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
+STRICT_HELD := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
 
 signoff:
 	$(MAKE) clean

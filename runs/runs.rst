@@ -32,6 +32,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 010    2026-12-26 00:49  sign-off        +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
 011    2026-12-26 01:56  release         +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
 012    2026-12-26 06:27  release         +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
+013    2026-12-26 08:18  release (ECO)   +124.9  0    +3.4     0         0 router, 0 deck        6,391.7   46,800
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -56,4 +57,6 @@ tree, and their records are ``009_parity_trees.rst`` and
 handoff-check`` and the release run of the sign-off command from a clean
 checkout of ``b11091e`` (``011_release.rst``). Run 012 is release 1.0.1, the same layout with hand-off views that
 reproduce sign-off, from a clean checkout of ``09d5d42``
-(``012_handoff_views.rst``).
+(``012_handoff_views.rst``). Run 013 is release 1.1, the strict window as an ECO on the release 1.0
+layout, with both releases signed off from a clean checkout of ``4c00d23``
+(``013_strict_eco.rst``).

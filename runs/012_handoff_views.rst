@@ -25,8 +25,9 @@ byte for byte (MD5 ``41ad9d55``).
 Functional port slacks. The hand-off SPEF was extracted by the router,
 whose extraction differs from OpenROAD's, which sign-off runs: the
 capacitance of single nets was up to 30% apart and the resistance about
-2.5%. The hand-off session also ran in the router, which takes the sign-off
-helper's branch for tools without OpenSTA's inner commands, and resolved
+2.5%. The hand-off session also ran in the router, which takes the branch of the
+sign-off command's SDC procedures for tools without OpenSTA's inner
+commands, and resolved
 the budgets of ``clk`` against ``u_key_powers.key_power[378]`` where
 sign-off used ``key_power[374]``. The parasitics and the constraints are now
 written by OpenROAD from the final DEF with the kit's LEFs and the cut

@@ -34,11 +34,9 @@ set_thread_count [setting FLOW_THREADS 8]
 # The fake SRAM views are typical-only, so one file serves both corners.
 set macro_libs [list $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib]
 define_corners slow fast
+source $flow_dir/vt.tcl
 foreach {corner name} {slow SS fast FF} {
-    set files {}
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        lappend files [lindex [lsort [glob $libs/asap7sc7p5t_${group}_LVT_${name}_nldm_*.lib*]] 0]
-    }
+    set files [vt_corner_libraries $libs $name]
     foreach file [concat [setting [string toupper $corner]_LIB_FILES $files] $macro_libs] {
         read_liberty -corner $corner $file
     }
@@ -52,6 +50,7 @@ read_sdc $sdc
 # needs about half the area with them.
 set_dont_use [setting DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*}]
 unset_dont_use [setting HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+vt_bar
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
@@ -214,6 +213,9 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup_margin [setting SETUP_SLACK_MARGIN 0] -hold_margin [setting HOLD_SLACK_MARGIN 10]
+vt_repair_setup [setting VT_SETUP_MARGIN [setting SETUP_SLACK_MARGIN 0]] [setting HOLD_SLACK_MARGIN 10]
+source $flow_dir/modes.tcl
+repair_shift_hold $sdc [setting HOLD_SLACK_MARGIN 10]
 detailed_placement
 check_placement -verbose
 

@@ -42,11 +42,9 @@ set_thread_count [setting FLOW_THREADS 8]
 # The fake SRAM views are typical-only, so one file serves both corners.
 set macro_libs [list $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib]
 define_corners slow fast
+source $flow_dir/vt.tcl
 foreach {corner name} {slow SS fast FF} {
-    set files {}
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        lappend files [lindex [lsort [glob $libs/asap7sc7p5t_${group}_LVT_${name}_nldm_*.lib*]] 0]
-    }
+    set files [vt_corner_libraries $libs $name]
     foreach file [concat [setting [string toupper $corner]_LIB_FILES $files] $macro_libs] {
         read_liberty -corner $corner $file
     }
@@ -61,6 +59,7 @@ set_propagated_clock [all_clocks]
 # needs about half the area with them.
 set_dont_use [setting DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*}]
 unset_dont_use [setting HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+vt_bar
 
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -101,7 +100,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [setting SETUP_SLACK_MARGIN 0]
+vt_repair_setup [setting VT_SETUP_MARGIN [setting SETUP_SLACK_MARGIN 0]]
+vt_swap_named_cone
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0]
+source $flow_dir/modes.tcl
+repair_shift_hold [setting FLOW_SDC $root_dir/constraints/cunene_fic.func.sdc] [setting ECO_HOLD_MARGIN 0]
 
 # Hold repair can leave a few ends in every round. Each one left gets a delay
 # cell of its own in front of its pin.

@@ -20,8 +20,19 @@ read_db $build_dir/[setting FINISH_FROM 5_route].odb
 # ------------------------------------------------------------------------------
 
 # Only plain fillers go in behind the router, because decap cells placed over
-# routed wires can break spacing to them.
-filler_placement [setting FILL_CELLS {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}]
+# routed wires can break spacing to them. Each flavour in the block brings
+# its own fillers, since a gap beside a cell takes a filler of its implant.
+set fillers {}
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] && $flavour ni $flavours} {
+        lappend flavours $flavour
+    }
+}
+foreach flavour {L R SL} {
+    if {$flavour in $flavours} { lappend fillers FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour }
+}
+filler_placement [setting FILL_CELLS $fillers]
 global_connect
 check_placement -verbose
 

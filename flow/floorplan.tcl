@@ -17,7 +17,7 @@ proc master_area {master} {
     expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# Every DFFHQNx* becomes an SDFHx* of the same drive after the floorplan, so
+# Every DFFHQNx* becomes an SDFHx* of the same drive and flavour after the floorplan, so
 # the growth is counted in the starting utilization.
 set cell_area  0.0
 set scan_area  0.0
@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_L$} [$master getName] -> drive]} {
-        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(L|SL|R)$} [$master getName] -> drive flavour]} {
+        set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
         set scan_area [expr {$scan_area + [master_area $scan_master] - [master_area $master]}]
     }
 }

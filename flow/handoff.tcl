@@ -31,15 +31,30 @@ set mode   [setting HANDOFF_MODE func]
 # view is the copy that scripts/timer_liberty.py writes, in which the clock
 # gates pass a rising edge while their test enable is held.
 set timer_libs [setting HANDOFF_TIMER_LIBS $build_dir/timer_lib]
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [lsort [glob -nocomplain $libs/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]]
-    if {![llength $found]} { error "handoff: no $group Liberty at $corner" }
-    set file [lindex $found 0]
-    if {$group eq "SEQ"} {
-        set file $timer_libs/[file tail $file]
-        if {![file exists $file]} { error "handoff: $file is missing" }
+
+# Each flavour that the final netlist uses brings its Liberty groups.
+set stream [open $build_dir/6_final.v]
+set netlist_text [read $stream]
+close $stream
+set flavours {}
+foreach {flavour name} {L LVT SL SLVT R RVT} {
+    if {[regexp "_ASAP7_75t_${flavour}\\s" $netlist_text]} { lappend flavours $name }
+}
+unset netlist_text
+if {![llength $flavours]} { error "handoff: $build_dir/6_final.v uses no kit cell" }
+puts "Flavours of the netlist: $flavours"
+
+foreach flavour $flavours {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set found [lsort [glob -nocomplain $libs/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
+        if {![llength $found]} { error "handoff: no $group $flavour Liberty at $corner" }
+        set file [lindex $found 0]
+        if {$group eq "SEQ"} {
+            set file $timer_libs/[file tail $file]
+            if {![file exists $file]} { error "handoff: $file is missing" }
+        }
+        if {$step ne "parasitics"} { read_liberty $file }
     }
-    if {$step ne "parasitics"} { read_liberty $file }
 }
 if {$step ne "parasitics"} {
     read_liberty $libs/fakeram_256x128.lib
@@ -216,7 +231,8 @@ constraints {
         return $written
     }
 
-    set written [resolve_file $constraint_dir/$design.$mode.sdc]
+    # HANDOFF_SDC_NAME names the mode files of a grade, cunene_fic by default
+    set written [resolve_file $constraint_dir/[setting HANDOFF_SDC_NAME $design].$mode.sdc]
     set name ${design}_${mode}_$corner.sdc
     set rule [string repeat = 78]
     file mkdir $handoff_dir/sdc

@@ -20,7 +20,8 @@ if {[info exists ::env(PICTURE_PNG)]} {
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# Every flavour's cells, since a layout may hold LVT, SLVT and RVT cells
+foreach flavour {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $def_file

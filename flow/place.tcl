@@ -94,6 +94,115 @@ if {$place_stage eq "global"} {
         $ring_guide_w $ring_guide_h $ring_y [dict size $ring_cells]]
 
     # --------------------------------------------------------------------------
+    # Slot select guide
+    # --------------------------------------------------------------------------
+
+    # Where FLOW_SLOT_GUIDE is set, the logic between the bitmap banks' read
+    # data and the branch verdict registers (the slot select and the verdict
+    # terms) is held in a region between the banks and the core's south
+    # edge, where the branch ports and their registers are, so that the read
+    # path runs straight down from the banks to the verdict registers.
+    if {[info exists ::env(FLOW_SLOT_GUIDE)] && $::env(FLOW_SLOT_GUIDE) ne ""} {
+        set slot_ends {u_branch.alarm_branch* u_branch.verdict_pass*}
+
+        # Combinational cells in the fan-in of the verdict registers' D pins
+        proc cone_back {pins} {
+            set cells [dict create]
+            set pending $pins
+            while {[llength $pending]} {
+                set iterm [lindex $pending end]
+                set pending [lrange $pending 0 end-1]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                foreach driver [$net getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set inst [$driver getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+                    if {[dict exists $cells [$inst getName]]} continue
+                    dict set cells [$inst getName] $inst
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal]} { lappend pending $input }
+                    }
+                }
+            }
+            return $cells
+        }
+        # Combinational cells that the bitmap banks' outputs reach
+        proc cone_forward {insts} {
+            set cells [dict create]
+            set pending {}
+            foreach inst $insts {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+                }
+            }
+            set seen [dict create]
+            while {[llength $pending]} {
+                set net [lindex $pending end]
+                set pending [lrange $pending 0 end-1]
+                if {[dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    set master [$inst getMaster]
+                    if {[$master isBlock] || [regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+                    if {[dict exists $cells [$inst getName]]} continue
+                    dict set cells [$inst getName] $inst
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                    }
+                }
+            }
+            return $cells
+        }
+
+        set end_pins {}
+        set end_regs 0
+        foreach inst [$block getInsts] {
+            foreach pattern $slot_ends {
+                if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] ne ""} {
+                    set d [$inst findITerm D]
+                    if {$d ne "NULL"} { lappend end_pins $d; incr end_regs }
+                }
+            }
+        }
+        set banks {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "fakeram_256x64"} { lappend banks $inst }
+        }
+        if {!$end_regs || [llength $banks] != 8} {
+            error "place: slot guide found $end_regs verdict registers and [llength $banks] bitmap banks"
+        }
+        set back [cone_back $end_pins]
+        set from [cone_forward $banks]
+        set slot_cells {}
+        dict for {name inst} $back {
+            if {[dict exists $from $name]} { lappend slot_cells $inst }
+        }
+
+        set x0 {}; set x1 {}; set y0 {}
+        foreach bank $banks {
+            set box [$bank getBBox]
+            if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
+            if {$x1 eq "" || [$box xMax] > $x1} { set x1 [$box xMax] }
+            if {$y0 eq "" || [$box yMin] < $y0} { set y0 [$box yMin] }
+        }
+        set core [$block getCoreArea]
+        set x1 [expr {min($x1, [$core xMax])}]
+        set slot_box [list $x0 [$core yMin] $x1 [expr {$y0 - round($macro_halo_y * $dbu)}]]
+        set slot_region [odb::dbRegion_create $block slot_select]
+        $slot_region setRegionType INCLUSIVE
+        odb::dbBox_create $slot_region {*}$slot_box
+        foreach inst $slot_cells { $slot_region addInst $inst }
+        puts [format "Slot guide %.1f x %.1f um under the bitmap banks holds %d cells (%d in the verdict fan-in, %d behind the banks)" \
+            [expr {double([lindex $slot_box 2] - [lindex $slot_box 0]) / $dbu}] \
+            [expr {double([lindex $slot_box 3] - [lindex $slot_box 1]) / $dbu}] \
+            [llength $slot_cells] [dict size $back] [dict size $from]]
+    }
+
+    # --------------------------------------------------------------------------
     # Global placement
     # --------------------------------------------------------------------------
 
@@ -132,6 +241,9 @@ if {$place_stage eq "global"} {
     repair_design
     read_sdc $sdc_file
     repair_timing -setup
+    set vt_margin 0
+    if {[info exists ::env(VT_SETUP_MARGIN)] && $::env(VT_SETUP_MARGIN) ne ""} { set vt_margin $::env(VT_SETUP_MARGIN) }
+    vt_repair_setup $vt_margin
     detailed_placement
     optimize_mirroring
     detailed_placement

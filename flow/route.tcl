@@ -29,11 +29,9 @@ set_thread_count [setting FLOW_THREADS 8]
 # The fake SRAM views are typical-only, so one file serves both corners.
 set macro_libs [list $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib]
 define_corners slow fast
+source $flow_dir/vt.tcl
 foreach {corner name} {slow SS fast FF} {
-    set files {}
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        lappend files [lindex [lsort [glob $libs/asap7sc7p5t_${group}_LVT_${name}_nldm_*.lib*]] 0]
-    }
+    set files [vt_corner_libraries $libs $name]
     foreach file [concat [setting [string toupper $corner]_LIB_FILES $files] $macro_libs] {
         read_liberty -corner $corner $file
     }
@@ -49,6 +47,7 @@ set_propagated_clock [all_clocks]
 # needs about half the area with them.
 set_dont_use [setting DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*}]
 unset_dont_use [setting HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+vt_bar
 
 # M8 and M9 carry only the power mesh. The platform gives them no resistance,
 # which stops any later analysis of the grid, so the extraction rules' values
@@ -92,6 +91,9 @@ if {![setting SKIP_INCREMENTAL_REPAIR 0]} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     repair_timing -setup_margin [setting SETUP_SLACK_MARGIN 0] -hold_margin [setting HOLD_SLACK_MARGIN 10]
+    vt_repair_setup [setting VT_SETUP_MARGIN [setting SETUP_SLACK_MARGIN 0]] [setting HOLD_SLACK_MARGIN 10]
+    source $flow_dir/modes.tcl
+    repair_shift_hold $sdc [setting HOLD_SLACK_MARGIN 10]
     detailed_placement
     if {[catch {global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion.rpt} message]} {
         puts "Global route after repair failed: $message"

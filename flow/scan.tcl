@@ -11,13 +11,14 @@ if {$scan_step eq "swap"} {
     # Swap
     # --------------------------------------------------------------------------
 
-    # The scan flop has extra pins, so each flop is rebuilt under its own name
+    # The scan flop has extra pins, so each flop is rebuilt under its own name, in its own flavour,
     # with its nets. SE and SI stay open until the chains are stitched.
     set swapped 0
     foreach inst [$block getInsts] {
         set master_name [[$inst getMaster] getName]
-        if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_L$} $master_name -> drive]} {
-            set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_L]
+        if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(L|SL|R)$} $master_name -> drive flavour]} {
+            set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+            if {$scan_master eq "NULL"} { error "scan: SDFHx${drive}_ASAP7_75t_$flavour is not loaded" }
         } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC)} $master_name]} {
             error "scan: [$inst getName] ($master_name) has no scan twin"
         } else {

@@ -23,21 +23,14 @@ set_thread_count $thread_count
 # Libraries
 # ------------------------------------------------------------------------------
 
-# Slow corner only: SS, 0.63 V, 100 C, LVT
-set liberty_files [list \
-    $platform/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz     \
-    $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-    $platform/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz     \
-    $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib       \
-    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-    $platform/lib/NLDM/fakeram_256x128.lib                          \
-    $platform/lib/NLDM/fakeram_256x64.lib                           ]
+# Slow corner only: SS, 0.63 V, 100 C, in each flavour that the flow reads
+source $flow_dir/vt.tcl
 
-set lef_files [list \
-    $platform/lef/asap7_tech_1x_201209.lef     \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/fakeram_256x128.lef          \
-    $platform/lef/fakeram_256x64.lef           ]
+set liberty_files [vt_corner_libraries $platform/lib/NLDM SS]
+lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+
+set lef_files [concat [list $platform/lef/asap7_tech_1x_201209.lef] [vt_cell_lefs $platform/lef] \
+    [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]]
 
 foreach liberty $liberty_files {
     read_liberty $liberty
@@ -65,6 +58,9 @@ if {[info exists stage_input]} {
 # Repairs pick no flop without a scan twin, no latch and no clock gate, so
 # that every bank gate keeps the drive that the RTL gave it.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*}
+
+# Flavours other than LVT are never picked by a repair on its own.
+vt_bar
 
 # ------------------------------------------------------------------------------
 # Parasitics

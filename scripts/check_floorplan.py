@@ -624,8 +624,9 @@ def main():
         if not flow_home:
             raise InputError("FLOW_HOME is not set")
         lef_dir = pathlib.Path(flow_home) / "platforms" / "asap7" / "lef"
-        masters = read_lef([lef_dir / "asap7sc7p5t_28_L_1x_220121a.lef",
-                            lef_dir / f"{TAG_MASTER}.lef", lef_dir / f"{BITMAP_MASTER}.lef"])
+        # Every flavour's cell LEF, since a layout may hold LVT, SLVT and RVT cells
+        masters = read_lef([lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
+                           + [lef_dir / f"{TAG_MASTER}.lef", lef_dir / f"{BITMAP_MASTER}.lef"])
         row_height = masters["TAPCELL_ASAP7_75t_L"]["size"][1]
         settings = read_settings(arguments.setup)
         table = read_pin_table(arguments.pin_table)

@@ -10,13 +10,14 @@ import subprocess
 import sys
 import tempfile
 
-from timer_liberty import corner_files
+from timer_liberty import corner_files, netlist_flavours
 
 TIMER_LIB_DIR = "build/timer_lib"
 
 
-def kit_liberty(corner, folder=TIMER_LIB_DIR):
-    return corner_files(corner, folder)
+def kit_liberty(corner, folder, netlist):
+    """The corner's Liberty of every flavour that the netlist uses."""
+    return corner_files(corner, folder, netlist_flavours(netlist))
 
 
 def signoff_items(facts, ports):
@@ -40,7 +41,7 @@ def tcl_name(name):
 
 
 def session_script(corner, netlist, spef, sdc, items, ports, timer_libs):
-    lines = [f"read_liberty {path}" for path in kit_liberty(corner, timer_libs)]
+    lines = [f"read_liberty {path}" for path in kit_liberty(corner, timer_libs, netlist)]
     lines += [
         f"read_verilog {netlist}",
         "link_design cunene_fic",

@@ -17,7 +17,10 @@ SESSION_END = "SESSION DONE"
 # The asynchronous resets carry no clocked arc in the models. Flat timing
 # gives their path to the first synchronizer stage, and the chip holds the
 # block's bound less that path (doc/integration.rst).
-RESETS = {"rst_n": 889.0, "ring_rst_n": 4889.0}
+# Each reset's bound to its first synchronizer stage: one main period, and
+# the ring budget of 4 ns plus one main period (--main-period)
+RING_BUDGET = 4000.0
+RESETS = {}
 
 
 def read_ports(netlist):
@@ -132,7 +135,9 @@ def main():
     parser.add_argument("--model", help="a model to check in place of the corner's own (one corner)")
     parser.add_argument("--table", help="file for the comparison table")
     parser.add_argument("--timer-libs", default="build/timer_lib", help="folder of the register views of timer_liberty.py")
+    parser.add_argument("--main-period", type=float, default=889.0, help="main clock period in ps")
     arguments = parser.parse_args()
+    RESETS.update({"rst_n": arguments.main_period, "ring_rst_n": RING_BUDGET + arguments.main_period})
     if arguments.model and len(arguments.corners) != 1:
         sys.exit("check_timing_model: --model needs exactly one corner")
 
@@ -151,7 +156,7 @@ def main():
             top = os.path.join(folder, "model_top.v")
             with open(top, "w") as stream:
                 stream.write(wrapper(ports))
-            flat_reads = [f"read_liberty {path}" for path in kit_liberty(corner, arguments.timer_libs)]
+            flat_reads = [f"read_liberty {path}" for path in kit_liberty(corner, arguments.timer_libs, netlist)]
             flat_reads += [f"read_verilog {netlist}", "link_design cunene_fic"]
             flat_found = session(flat_reads, constraints(sdc), spef, ports, folder, "flat")
             flat = figures(flat_found)

@@ -38,6 +38,24 @@ done
 list=$(grep -v '^[[:space:]]*\(#\|$\)' "$runs")
 [ -n "$list" ] || fail "the run list $runs is empty"
 
+# RANDOM_START_MISSES names a file of listed misses: runs of the list, one a
+# line as the list writes them, then a tab and the reason. A listed run must
+# still fail, and its first error must be one of the bench's own sequence
+# checks ("bench sequence:"): the bench's expectations after that point no
+# longer hold, and Verilator's run of the bench stops there too. It is then
+# shown as a listed miss and not counted. A listed run that passes, or whose
+# first error is a check of the design, fails.
+misses=""
+if [ -n "${RANDOM_START_MISSES:-}" ]; then
+    [ -f "$RANDOM_START_MISSES" ] || fail "no list of misses $RANDOM_START_MISSES"
+    misses=$(grep -v '^[[:space:]]*\(#\|$\)' "$RANDOM_START_MISSES" | cut -f1)
+    while IFS= read -r words; do
+        [ -n "$words" ] || continue
+        grep -qxF -- "$words" <<< "$list" || fail "listed miss '$words' is not a run of $runs"
+    done <<< "$misses"
+fi
+listed=0
+
 rm -rf "$logs"
 mkdir -p "$logs"
 
@@ -66,7 +84,20 @@ for seed in $RANDOM_START_SEEDS; do
         runs_done=$((runs_done + 1))
         last=$(grep -v -e '^[[:space:]]*$' -e '^FIGURE ' -e '^- ' "$log" | tail -n 1)
 
-        if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+        is_listed=0
+        if [ -n "$misses" ] && grep -qxF -- "$words" <<< "$misses"; then is_listed=1; fi
+        if [ $is_listed -eq 1 ]; then
+            first=$(grep -i -e "error" -e "assert" "$log" | grep -v -e "BENCH FAIL" -e "Verilog \$stop" | head -n 1)
+            if [ $status -ne 0 ] && grep -q "bench sequence:" <<< "$first"; then
+                echo "listed miss seed $seed, run $number ($words): its first error is the bench's own sequence check"
+                echo "  $first"
+                listed=$((listed + 1))
+            else
+                echo "FAIL seed $seed, run $number ($words): a listed miss whose first error is not the bench's sequence check (exit $status)"
+                echo "  ${first:-no error printed}"
+                failed=$((failed + 1))
+            fi
+        elif [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
             [ $status -eq 124 ] && last="ended after $time_limit s"
             echo "FAIL seed $seed, run $number ($words): exit $status, last line: $last"
             grep -i -A1 -e "assert" -e "error" "$log" | grep -v '^--$' | head -8 | sed 's/^/  /'
@@ -86,4 +117,8 @@ seconds=$(( $(date +%s) - start ))
 if [ $failed -ne 0 ]; then
     fail "$failed of $runs_done runs, seeds $RANDOM_START_SEEDS, $seconds s, logs in $logs"
 fi
-echo "RANDOM START PASS: $runs_done runs, seeds $RANDOM_START_SEEDS, $seconds s"
+if [ $listed -ne 0 ]; then
+    echo "RANDOM START PASS: $((runs_done - listed)) of $runs_done runs passed and $listed failed as listed misses ($RANDOM_START_MISSES), seeds $RANDOM_START_SEEDS, $seconds s"
+else
+    echo "RANDOM START PASS: $runs_done runs, seeds $RANDOM_START_SEEDS, $seconds s"
+fi

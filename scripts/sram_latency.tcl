@@ -20,6 +20,11 @@ set max_skew    [setting CLOCK_MAX_SKEW_PS 80]
 # The latency is searched in whole steps up to the ceiling. It is derated by
 # 10% early and late, as the constraints derate the macros' own delays, since
 # it would come from the same typical-only view.
+# SRAM_LATENCY_FLOOR lists a least tolerance for each macro type, such as
+# {fakeram_256x128 14 fakeram_256x64 10}. With it the search is a check, and
+# it fails when a type alone tolerates less at any corner. Without it the
+# search is a record.
+set floors   [setting SRAM_LATENCY_FLOOR {}]
 set step     [setting SRAM_LATENCY_STEP_PS 1]
 set ceiling  [setting SRAM_LATENCY_MAX_PS 400]
 set derate   [setting SRAM_LATENCY_DERATE 0.10]
@@ -342,6 +347,26 @@ foreach {case masters} $cases {
         [expr {$capped ? "no check fails by $ceiling ps" : "$check at $corner"}]]
 }
 
+# Floors of the types alone, at every corner
+set floor_faults {}
+if {[dict size $floors]} {
+    lappend lines ""
+    lappend lines "Floor of each type alone, at every corner."
+    lappend lines ""
+    dict for {master floor} $floors {
+        set group [dict get $sram_groups $master]
+        set least {}
+        foreach corner $corners {
+            set latency [dict get $results $corner case $group latency]
+            if {$least eq "" || $latency < [lindex $least 1]} { set least [list $corner $latency] }
+        }
+        lassign $least corner latency
+        set verdict [expr {$latency >= $floor ? "met" : "MISSED"}]
+        lappend lines [format "  %-14s %5s ps at %s, floor %s ps: %s" $group $latency $corner $floor $verdict]
+        if {$latency < $floor} { lappend floor_faults "$group tolerate $latency ps at $corner, under the floor of $floor ps" }
+    }
+}
+
 if {$report ne ""} {
     file mkdir [file dirname $report]
     set stream [open $report w]
@@ -351,3 +376,7 @@ if {$report ne ""} {
 puts ""
 puts [join $lines \n]
 if {$report ne ""} { puts "\nWritten: $report" }
+if {[llength $floor_faults]} {
+    foreach fault $floor_faults { puts "FAIL $fault" }
+    exit 1
+}

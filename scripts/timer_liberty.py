@@ -10,6 +10,7 @@ import sys
 
 LIBRARY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 MACROS = ("fakeram_256x128.lib", "fakeram_256x64.lib")
 
 # The kit's clock gates carry a falling-only CLK to GCLK arc under this
@@ -20,12 +21,22 @@ MACROS = ("fakeram_256x128.lib", "fakeram_256x64.lib")
 GATE_CONDITION = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
 
 
-def kit_file(group, corner):
+def kit_file(group, corner, flavour="L"):
     found = sorted(name for name in os.listdir(LIBRARY_DIR)
-                   if name.startswith(f"asap7sc7p5t_{group}_LVT_{corner}_nldm_"))
+                   if name.startswith(f"asap7sc7p5t_{group}_{FLAVOURS[flavour]}_{corner}_nldm_"))
     if not found:
-        sys.exit(f"timer_liberty: no {group} Liberty at {corner} in {LIBRARY_DIR}")
+        sys.exit(f"timer_liberty: no {group} {FLAVOURS[flavour]} Liberty at {corner} in {LIBRARY_DIR}")
     return os.path.join(LIBRARY_DIR, found[0])
+
+
+def netlist_flavours(netlist):
+    """The flavours (L, SL, R) whose cells a Verilog netlist uses, in the kit's order."""
+    with open(netlist) as stream:
+        text = stream.read()
+    used = {match.group(1) for match in re.finditer(r"_ASAP7_75t_(L|SL|R)\s", text)}
+    if not used:
+        sys.exit(f"timer_liberty: {netlist} uses no kit cell")
+    return [flavour for flavour in FLAVOURS if flavour in used]
 
 
 def mend(source, target):
@@ -42,28 +53,30 @@ def mend(source, target):
     return count
 
 
-def corner_files(corner, folder):
-    """The corner's Liberty files in reading order, the clock gate view taken from folder."""
+def corner_files(corner, folder, flavours=("L",)):
+    """The corner's Liberty files of each flavour in reading order, the clock gate views taken from folder."""
     files = []
-    for group in LIBRARY_GROUPS:
-        path = kit_file(group, corner)
-        if group == "SEQ":
-            path = os.path.join(folder, os.path.basename(path))
-            if not os.path.isfile(path):
-                sys.exit(f"timer_liberty: {path} is missing; write it with timer_liberty.py {corner} {folder}")
-        files.append(path)
+    for flavour in flavours:
+        for group in LIBRARY_GROUPS:
+            path = kit_file(group, corner, flavour)
+            if group == "SEQ":
+                path = os.path.join(folder, os.path.basename(path))
+                if not os.path.isfile(path):
+                    sys.exit(f"timer_liberty: {path} is missing; write it with timer_liberty.py {corner} {folder}")
+            files.append(path)
     return files + [os.path.join(LIBRARY_DIR, name) for name in MACROS]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the corner's register view with the clock gate "
-                                     "condition dropped.")
+    parser = argparse.ArgumentParser(description="Write the corner's register view of each flavour with the "
+                                     "clock gate condition dropped.")
     parser.add_argument("corner")
     parser.add_argument("folder")
     arguments = parser.parse_args()
-    source = kit_file("SEQ", arguments.corner)
-    count = mend(source, os.path.join(arguments.folder, os.path.basename(source)))
-    print(f"{count} clock gate arcs mended from {source}")
+    for flavour in FLAVOURS:
+        source = kit_file("SEQ", arguments.corner, flavour)
+        count = mend(source, os.path.join(arguments.folder, os.path.basename(source)))
+        print(f"{count} clock gate arcs mended from {source}")
 
 
 if __name__ == "__main__":

@@ -234,6 +234,49 @@ if {$place_stage eq "global"} {
         }
     }
 
+    # Data legs of the port registers (FLOW_PORT_DATA_LEGS): where a data
+    # port's input buffer feeds a gate that drives a register's D pin (the
+    # enable mux of a port register), that gate and its net to the D pin are
+    # held, so that no repair puts a buffer between the mux and the register,
+    # where it would delay the enable path too, and no repair changes the
+    # mux's flavour. Hold delay then goes on the data leg ahead of the mux.
+    if {[info exists ::env(FLOW_PORT_DATA_LEGS)] && $::env(FLOW_PORT_DATA_LEGS) ne ""} {
+        set held_muxes 0
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            set wanted 0
+            foreach pattern $::env(FLOW_PORT_DATA_LEGS) {
+                if {[string match $pattern $name]} { set wanted 1 }
+            }
+            if {!$wanted || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+            foreach load [[$bterm getNet] getITerms] {
+                set buffer [$load getInst]
+                foreach out [$buffer getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                    foreach gate_in [[$out getNet] getITerms] {
+                        if {![$gate_in isInputSignal]} continue
+                        set gate [$gate_in getInst]
+                        if {[regexp {^(SDFH|DFF|ICG)} [[$gate getMaster] getName]] || [[$gate getMaster] isBlock]} continue
+                        foreach gate_out [$gate getITerms] {
+                            if {![$gate_out isOutputSignal] || [$gate_out getNet] eq "NULL"} continue
+                            set loads [[$gate_out getNet] getITerms]
+                            set to_d 0
+                            foreach end $loads {
+                                if {[$end getInst] ne $gate && [[$end getMTerm] getName] eq "D"} { set to_d 1 }
+                            }
+                            if {$to_d && ![$gate isDoNotTouch]} {
+                                $gate setDoNotTouch 1
+                                [$gate_out getNet] setDoNotTouch 1
+                                incr held_muxes
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        puts "Enable muxes of port registers held with their D nets: $held_muxes"
+    }
+
     # The functional case analysis holds scan_en constant, which hides the
     # slew of its buffer tree from repair, so it is lifted for repair_design.
     estimate_parasitics -placement

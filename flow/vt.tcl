@@ -82,14 +82,21 @@ proc vt_count {} {
 
 # Setup repair that may choose the flavours of FLOW_VT_SETUP. It runs after
 # the stage's LVT repair, on the paths that still miss the margin, and
-# changes only cells of failing paths (-few_cells), so each flavour change
-# is chosen by the slack of its own cone. Hold is repaired again after it,
-# where a hold margin is given. It does nothing on an LVT-only flow.
+# changes only cells of those paths, so each flavour change is chosen by the
+# slack of its own cone. ROUTER_REPAIR_SETTINGS names a file of the router's
+# own options that keep its repair to those paths (vt_repair_options). Hold
+# is repaired again after it, where a hold margin is given. It does nothing
+# on an LVT-only flow.
+set vt_repair_options {}
+if {[info exists ::env(ROUTER_REPAIR_SETTINGS)] && $::env(ROUTER_REPAIR_SETTINGS) ne ""} {
+    source $::env(ROUTER_REPAIR_SETTINGS)
+}
+
 proc vt_repair_setup {setup_margin {hold_margin ""}} {
     if {![llength $::vt_setup]} return
     set before [vt_count]
     vt_lift
-    repair_timing -setup -few_cells -setup_margin $setup_margin
+    repair_timing -setup {*}$::vt_repair_options -setup_margin $setup_margin
     vt_bar
     if {$hold_margin ne ""} { repair_timing -hold -hold_margin $hold_margin }
     puts "Flavours before the flavour repair: $before; after: [vt_count]"

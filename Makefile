@@ -15,7 +15,7 @@ CONFIG  := signoff/$(DESIGN).toml
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 MODEL_FILES := $(sort $(wildcard rtl/models/*.sv))
 TB_FILES    := tb/cunene_fic_tb.sv
-SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+SDC_FILES   := constraints/$(DESIGN).common.sdc constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 FUNC_SDC    := constraints/$(DESIGN).func.sdc
 
 BENCH_TOP  := $(DESIGN)_tb
@@ -33,7 +33,11 @@ include tools/make.mk
         random-start-strict equivalence-strict \
         clock-report clock-groups sram-latency vt-mix floorplan-check scan-shift four-state \
         picture signoff handoff handoff-check handoff-check-views handoff-bad \
-        sim sim-verilator sim-simulator random-start clean FORCE
+        sim sim-verilator sim-simulator random-start clean FORCE \
+        grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade grade-global-route \
+        clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
+        sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
+        handoff-bad-grade grade-bad picture-grade
 
 all: gds
 
@@ -56,9 +60,9 @@ synth: $(BUILD)/1_synth.v
 # Floorplan and placement
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/vt.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                      flow/pin_table.csv flow/pdn.tcl flow/scan.tcl
-PLACE_SCRIPTS     := flow/setup.tcl flow/place.tcl flow/scan.tcl
+PLACE_SCRIPTS     := flow/setup.tcl flow/vt.tcl flow/place.tcl flow/scan.tcl
 
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
 	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $< $(FLOORPLAN_SCRIPTS) tools/make.mk
@@ -88,9 +92,9 @@ place:     $(BUILD)/3_place_detail.def
 # The routed database that is finished: 5_route, or 5_2_eco after an ECO round.
 FINAL_FROM ?= 5_route
 
-CTS_SCRIPTS    := flow/cts.tcl
-ROUTE_SCRIPTS  := flow/route.tcl
-ECO_SCRIPTS    := flow/eco.tcl
+CTS_SCRIPTS    := flow/cts.tcl flow/vt.tcl flow/modes.tcl
+ROUTE_SCRIPTS  := flow/route.tcl flow/vt.tcl flow/modes.tcl
+ECO_SCRIPTS    := flow/eco.tcl flow/vt.tcl flow/modes.tcl
 FINAL_SCRIPTS  := flow/finish.tcl scripts/merge_gds.py
 
 $(STAMPS)/cts.sha: $(BUILD)/3_place_detail.odb FORCE
@@ -246,6 +250,184 @@ eco-strict-checks: $(STRICT)/6_final.gds
 	echo "ECO checks passed"
 
 # ------------------------------------------------------------------------------
+# 1.333 GHz grade (release 1.2)
+# ------------------------------------------------------------------------------
+
+# Release 1.1's patched sources, implemented afresh at 750 ps in a build
+# folder of its own: synthesis, floorplan, scan, placement, tree, routing and
+# ECO. The flow reads LVT and SLVT cells, and setup repair may choose SLVT by
+# slack; hold repair also reads the shift constraints.
+GRADE           := build/$(DESIGN)_1333
+GRADE_STAMPS    := $(GRADE)/stamps
+GRADE_FUNC_SDC  := constraints/$(DESIGN)_1333.func.sdc
+GRADE_SHIFT_SDC := constraints/$(DESIGN)_1333.shift.sdc
+GRADE_SDC_FILES := constraints/$(DESIGN).common.sdc $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)
+GRADE_VTS       := L SL
+GRADE_VT_SETUP  := SL
+# The slot select logic is held between the bitmap banks and the branch
+# verdict registers at their pins, and the enable fan-out of fill_valid takes
+# SLVT at the ECO stage, apart from the data leg with its hold delay (G2).
+GRADE_SLOT_GUIDE ?= 1
+# Router options that keep the flavour repair to the paths that miss
+ROUTER_REPAIR_SETTINGS := tools/repair.tcl
+# SLVT repair aims at this setup margin, in ps, on the cones still short of it
+GRADE_VT_MARGIN  ?= 60
+# Data ports whose registers' enable muxes are held, so that hold delay goes
+# on the data leg ahead of the mux (G2)
+GRADE_DATA_LEGS  ?= fill_data* fill_addr* fill_id* br_target* br_tag*
+GRADE_VT_CONE    ?= FLOW_VT_CONE_PORTS=fill_valid FLOW_VT_CONE_EXCLUDE="fill_data* fill_addr* fill_id*" FLOW_VT_CONE_FLAVOUR=SL
+GRADE_SETTINGS   = FLOW_SDC=$(abspath $(GRADE_FUNC_SDC)) FLOW_SHIFT_SDC=$(abspath $(GRADE_SHIFT_SDC)) \
+                   FLOW_VTS="$(GRADE_VTS)" FLOW_VT_SETUP="$(GRADE_VT_SETUP)" FLOW_SLOT_GUIDE=$(GRADE_SLOT_GUIDE) VT_SETUP_MARGIN=$(GRADE_VT_MARGIN) \
+                   FLOW_PORT_DATA_LEGS="$(GRADE_DATA_LEGS)" $(GRADE_VT_CONE) \
+                   ROUTER_REPAIR_SETTINGS=$(abspath $(ROUTER_REPAIR_SETTINGS))
+GRADE_CTS       ?=
+GRADE_ROUTE     ?=
+GRADE_ECO       ?=
+GRADE_FINAL_FROM ?= 5_2_eco
+
+$(GRADE)/%: private BUILD := $(GRADE)
+$(GRADE)/%: private LOGS  := $(GRADE)/logs
+
+$(GRADE_STAMPS)/synth.sha: $(STRICT_SRC)/patched FORCE
+	@$(STAMP) $@ --text "LANES=$(LANES)" --text "$(SYNTHESIS_VERSION)" \
+	    $(STRICT_RTL) $(GRADE_SDC_FILES) $(SYNTHESIS_SCRIPT) tools/make.mk
+
+$(GRADE)/1_synth.v: private RTL_FILES = $(STRICT_RTL)
+$(GRADE)/1_synth.v: $(GRADE_STAMPS)/synth.sha
+	$(call synthesize,$(GRADE_FUNC_SDC))
+
+$(GRADE_STAMPS)/floorplan.sha: $(GRADE)/1_synth.v FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(GRADE_SETTINGS)' $< $(FLOORPLAN_SCRIPTS) tools/make.mk
+
+$(GRADE)/2_floorplan.odb $(GRADE)/2_floorplan.def &: $(GRADE_STAMPS)/floorplan.sha
+	$(call route,flow/floorplan.tcl,2_floorplan,$(GRADE_SETTINGS))
+
+$(GRADE_STAMPS)/place_global.sha: $(GRADE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(GRADE_SETTINGS)' $< $(PLACE_SCRIPTS) $(GRADE_SDC_FILES) $(ROUTER_REPAIR_SETTINGS) tools/make.mk
+
+$(GRADE)/3_place_global.odb $(GRADE)/3_place_global.def &: $(GRADE_STAMPS)/place_global.sha
+	$(call route,flow/place.tcl,3_place_global,PLACE_STAGE=global $(GRADE_SETTINGS))
+
+$(GRADE_STAMPS)/place_detail.sha: $(GRADE)/3_place_global.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(GRADE_SETTINGS)' $< $(PLACE_SCRIPTS) $(GRADE_SDC_FILES) $(ROUTER_REPAIR_SETTINGS) tools/make.mk
+
+$(GRADE)/3_place_detail.odb $(GRADE)/3_place_detail.def $(GRADE)/3_place_detail.v &: $(GRADE_STAMPS)/place_detail.sha
+	$(call route,flow/place.tcl,3_place_detail,PLACE_STAGE=detail $(GRADE_SETTINGS))
+
+$(GRADE_STAMPS)/cts.sha: $(GRADE)/3_place_detail.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(GRADE_SETTINGS) $(GRADE_CTS)' $< $(CTS_SCRIPTS) $(GRADE_SDC_FILES) $(ROUTER_REPAIR_SETTINGS) tools/make.mk
+
+$(GRADE)/4_cts.odb $(GRADE)/4_cts.def &: $(GRADE_STAMPS)/cts.sha
+	$(call route,flow/cts.tcl,4_cts,$(GRADE_SETTINGS) $(GRADE_CTS))
+
+$(GRADE_STAMPS)/route.sha: $(GRADE)/4_cts.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(GRADE_SETTINGS) $(GRADE_ROUTE)' $< $(ROUTE_SCRIPTS) $(GRADE_SDC_FILES) $(ROUTER_REPAIR_SETTINGS) tools/make.mk
+
+$(GRADE)/5_route.odb $(GRADE)/5_route.def &: $(GRADE_STAMPS)/route.sha
+	$(call route,flow/route.tcl,5_route,$(GRADE_SETTINGS) $(GRADE_ROUTE))
+
+$(GRADE_STAMPS)/eco.sha: $(GRADE)/5_route.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(GRADE_SETTINGS) $(GRADE_ECO)' $< $(ECO_SCRIPTS) $(GRADE_SDC_FILES) $(ROUTER_REPAIR_SETTINGS) tools/make.mk
+
+$(GRADE)/5_2_eco.odb $(GRADE)/5_2_eco.def &: $(GRADE_STAMPS)/eco.sha
+	$(call route,flow/eco.tcl,5_2_eco,$(GRADE_SETTINGS) $(GRADE_ECO))
+
+$(GRADE_STAMPS)/final.sha: $(GRADE)/$(GRADE_FINAL_FROM).odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "FINAL_FROM=$(GRADE_FINAL_FROM)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(GRADE)/6_final.odb $(GRADE)/6_final.def $(GRADE)/6_final.v $(GRADE)/6_final.gds &: $(GRADE_STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=$(GRADE_FINAL_FROM) $(FINAL_VARIABLES))
+
+grade-synth:        $(GRADE)/1_synth.v
+grade-floorplan:    $(GRADE)/2_floorplan.def
+grade-place:        $(GRADE)/3_place_detail.def
+grade-cts:          $(GRADE)/4_cts.def
+grade-route:        $(GRADE)/5_route.def
+grade-eco:          $(GRADE)/5_2_eco.def
+grade:              $(GRADE)/6_final.gds
+
+# The global route alone, to judge congestion and timing before detailed routing
+grade-global-route: private BUILD := $(GRADE)
+grade-global-route: private LOGS  := $(GRADE)/logs
+grade-global-route: $(GRADE)/4_cts.odb
+	$(call route,flow/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1 $(GRADE_SETTINGS) $(GRADE_ROUTE))
+
+# Project checks of the grade's layout, with its own chain table, its
+# constraints and the patched RTL, and its own sign-off run
+GRADE_CONFIG  := signoff/$(DESIGN)_1333.toml
+GRADE_HANDOFF := build/handoff_1333
+GRADE_CHECKS  := clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade \
+                 random-start-grade sram-latency-grade
+GRADE_HELD    := $(foreach file,2_floorplan.def 3_place_global.scan.rpt 3_place_detail.def 6_final.def 6_final.v 6_final.odb 6_final.gds,-o $(GRADE)/$(file))
+
+# The tolerated SRAM clock latency has a floor in the grade (tag and bitmap
+# banks), where release 1.0 only records it
+GRADE_SRAM_FLOOR := fakeram_256x128 14 fakeram_256x64 10
+
+# Hand-off views and reports of the grade, written as for the releases
+GRADE_HANDOFF_SETTINGS = HANDOFF=$(GRADE_HANDOFF) HANDOFF_SOURCE=$(GRADE) HANDOFF_SDC_NAME=$(DESIGN)_1333 \
+                         HANDOFF_SDC_FILES="$(GRADE_SDC_FILES)" HANDOFF_FUNC_SDC=$(GRADE_FUNC_SDC) \
+                         HANDOFF_MAIN_PERIOD=750 HANDOFF_REFERENCE=$(SIGNOFF)/grade \
+                         SRAM_LATENCY_FLOOR="$(GRADE_SRAM_FLOOR)"
+
+clock-report-grade: private BUILD := $(GRADE)
+clock-report-grade: $(GRADE)/6_final.def
+	CLOCK_REPORT_SDC=$(GRADE_FUNC_SDC) $(call clock_report,$<)
+
+vt-mix-grade: $(GRADE)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+floorplan-check-grade: $(GRADE)/2_floorplan.def $(GRADE)/3_place_detail.def
+	python3 scripts/check_floorplan.py --floorplan $(GRADE)/2_floorplan.def --placed $(GRADE)/3_place_detail.def
+
+scan-shift-grade: $(GRADE)/6_final.v
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $< $(GRADE)/3_place_global.scan.rpt
+
+four-state-grade: $(GRADE)/6_final.v $(STRICT_SRC)/patched
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(STRICT_SRC)/rtl $<
+
+random-start-grade: $(STRICT_SRC)/patched
+	BENCH_PERIOD_NS=0.750 RANDOM_START_MISSES=tests/listed_misses_1333.txt SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	    scripts/random_start.sh $(STRICT_SRC)/tb/runs.txt $(GRADE)/random_start $(STRICT_RTL) \
+	    $(sort $(wildcard $(STRICT_SRC)/rtl/models/*.sv)) $(STRICT_SRC)/tb/cunene_fic_tb.sv
+
+# The latency search with its floor, on the grade's routed layout
+sram-latency-grade: $(GRADE)/6_final.def
+	$(MAKE) --no-print-directory $(GRADE_HELD) sram-latency $(GRADE_HANDOFF_SETTINGS)
+
+signoff-grade: $(GRADE)/6_final.gds
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/grade
+
+early-grade: $(GRADE)/3_place_detail.def
+	signoff run $(GRADE_CONFIG) --early $< --out $(SIGNOFF)/early_grade
+
+handoff-grade: $(GRADE)/6_final.gds
+	$(MAKE) --no-print-directory $(GRADE_HELD) handoff $(GRADE_HANDOFF_SETTINGS)
+
+picture-grade: private LOGS := $(GRADE)/logs
+picture-grade: $(GRADE)/6_final.def
+	$(call draw_picture,$<,doc/layout_1333.png,800)
+
+handoff-bad-grade:
+	$(MAKE) --no-print-directory $(GRADE_HELD) handoff-bad $(GRADE_HANDOFF_SETTINGS)
+
+# The grade's changed checks against one bad input each, on its routed layout
+grade-bad: $(GRADE)/6_final.def
+	python3 tests/cases/grade_bad.py --routed
+
+handoff-check-grade:
+	$(MAKE) --no-print-directory $(GRADE_HELD) handoff-check-views $(GRADE_HANDOFF_SETTINGS)
+
+# Every check runs even after one has failed, and the target fails if any did
+grade-checks: $(GRADE)/6_final.gds
+	@failed=""; \
+	for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(GRADE_HELD) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Grade checks failed:$$failed"; exit 1; fi; \
+	echo "Grade checks passed"
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
@@ -299,8 +481,9 @@ SIGNOFF_CHECKS := clock-report vt-mix floorplan-check scan-shift four-state
 HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 6_final.v,-o $(BUILD)/$(file))
 
 # Release 1.0 is rebuilt and signed off, and release 1.1 is made from it by
-# the ECO and signed off with its own configuration. Each release has its
-# own views.
+# the ECO and signed off with its own configuration. The 1.333 GHz grade of
+# release 1.2 is built afresh from release 1.1's sources and signed off with
+# its own configuration. Each has its own views.
 STRICT_HELD := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
 
 signoff:
@@ -309,6 +492,8 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) eco-strict
 	$(MAKE) handoff HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT)
+	$(MAKE) grade
+	$(MAKE) handoff-grade
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/full || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -316,6 +501,8 @@ signoff:
 	done; \
 	signoff run $(STRICT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/strict || failed="$$failed signoff-strict"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) eco-strict-checks || failed="$$failed eco-strict-checks"; \
+	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/grade || failed="$$failed signoff-grade"; \
+	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(GRADE_HELD) grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
 	echo "Sign-off and project checks passed"
 
@@ -328,7 +515,10 @@ HANDOFF         ?= build/handoff
 HANDOFF_SOURCE  ?= $(BUILD)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
-HANDOFF_SCRIPTS := flow/handoff.tcl $(SDC_FILES)
+HANDOFF_SDC_NAME  ?= $(DESIGN)
+HANDOFF_SDC_FILES ?= $(SDC_FILES)
+HANDOFF_FUNC_SDC  ?= $(FUNC_SDC)
+HANDOFF_SCRIPTS    = flow/handoff.tcl $(HANDOFF_SDC_FILES)
 TIMER_LIB_DIR   := build/timer_lib
 TIMER_LIBS      := $(foreach corner,$(HANDOFF_CORNERS),$(TIMER_LIB_DIR)/$(corner).done)
 
@@ -342,7 +532,8 @@ HANDOFF_SPEF    := $(HANDOFF)/spef/$(DESIGN).spef
 HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(corner).lib)
 HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS)
-HANDOFF_SETTINGS = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) HANDOFF_TIMER_LIBS=$(abspath $(TIMER_LIB_DIR))
+HANDOFF_SETTINGS = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) HANDOFF_TIMER_LIBS=$(abspath $(TIMER_LIB_DIR)) \
+                   HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME)
 
 # Reports that go out with the views, as make targets of their own
 HANDOFF_REPORTS  = $(CLOCK_GROUPS_REPORT) $(SRAM_LATENCY_REPORT)
@@ -399,8 +590,8 @@ $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/sdc/$(DESIGN)_func_%.sdc $(HANDOFF_SP
 # Clock figures of the tag and bitmap banks at each corner
 CLOCK_GROUPS_REPORT := $(HANDOFF)/clock/$(DESIGN)_clock_groups.rpt
 
-$(CLOCK_GROUPS_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/clock_groups.tcl scripts/clock_session.tcl $(FUNC_SDC)
-	CLOCK_GROUPS_DEF=$< CLOCK_GROUPS_REPORT=$@ CLOCK_GROUPS_WORK=$(HANDOFF_SOURCE) \
+$(CLOCK_GROUPS_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/clock_groups.tcl scripts/clock_session.tcl $(HANDOFF_FUNC_SDC)
+	CLOCK_GROUPS_DEF=$< CLOCK_GROUPS_REPORT=$@ CLOCK_GROUPS_WORK=$(HANDOFF_SOURCE) CLOCK_GROUPS_SDC=$(HANDOFF_FUNC_SDC) \
 	openroad -exit -no_init -no_splash scripts/clock_groups.tcl
 
 clock-groups: $(CLOCK_GROUPS_REPORT)
@@ -411,8 +602,9 @@ clock-groups: $(CLOCK_GROUPS_REPORT)
 # parasitics of a sign-off run, in place of its own extraction.
 SRAM_LATENCY_REPORT := $(HANDOFF)/clock/$(DESIGN)_sram_latency.rpt
 
-$(SRAM_LATENCY_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/sram_latency.tcl scripts/clock_session.tcl $(FUNC_SDC)
-	SRAM_LATENCY_DEF=$< SRAM_LATENCY_WORK=$(HANDOFF_SOURCE) SRAM_LATENCY_REPORT=$@ \
+$(SRAM_LATENCY_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/sram_latency.tcl scripts/clock_session.tcl $(HANDOFF_FUNC_SDC)
+	SRAM_LATENCY_DEF=$< SRAM_LATENCY_WORK=$(HANDOFF_SOURCE) SRAM_LATENCY_REPORT=$@ SRAM_LATENCY_SDC=$(HANDOFF_FUNC_SDC) \
+	SRAM_LATENCY_FLOOR="$(SRAM_LATENCY_FLOOR)" \
 	SRAM_LATENCY_THREADS=$(NUM_THREADS) openroad -exit -no_init -no_splash scripts/sram_latency.tcl
 
 sram-latency: $(SRAM_LATENCY_REPORT)
@@ -423,7 +615,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 # The mode constraints against the port slacks of the whole sign-off, and
 # each timing model against flat timing, at every corner. Both run even when
 # the first fails.
-HANDOFF_REFERENCE ?= $(SIGNOFF)/full
+HANDOFF_REFERENCE   ?= $(SIGNOFF)/full
+HANDOFF_MAIN_PERIOD ?= 889
 
 handoff-check-views: handoff
 	@mkdir -p $(HANDOFF)/checks
@@ -431,18 +624,20 @@ handoff-check-views: handoff
 	python3 scripts/check_handoff_sdc.py --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEF) \
 	    --signoff $(HANDOFF_REFERENCE) --timer-libs $(TIMER_LIB_DIR) --table $(HANDOFF)/checks/constraints.txt \
 	    $(HANDOFF_SDC) || failed="$$failed constraints"; \
-	python3 scripts/check_timing_model.py --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
+	python3 scripts/check_timing_model.py --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) --main-period $(HANDOFF_MAIN_PERIOD) \
 	    --timer-libs $(TIMER_LIB_DIR) --table $(HANDOFF)/checks/models.txt || failed="$$failed models"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks of $(HANDOFF) failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks of $(HANDOFF) passed"
 
-# The views of release 1.0 against its sign-off, and those of release 1.1
-# against the sign-off of the ECO
+# The views of release 1.0 against its sign-off, those of release 1.1
+# against the sign-off of the ECO, and those of the 1.333 GHz grade against
+# its own sign-off
 handoff-check:
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-check-views || failed="$$failed release-1.0"; \
 	$(MAKE) --no-print-directory handoff-check-views HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT) \
 	    HANDOFF_REFERENCE=$(SIGNOFF)/strict || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory handoff-check-grade || failed="$$failed grade-1333"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
 
@@ -491,6 +686,7 @@ random-start:
 
 # build is a link into the machine's cache, so only its contents go.
 clean:
-	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(STRICT) $(STRICT_HANDOFF) $(TIMER_LIB_DIR) build/sim build/random_start
+	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(STRICT) $(STRICT_HANDOFF) $(GRADE) $(GRADE_HANDOFF) $(TIMER_LIB_DIR) \
+	    build/sim build/random_start
 
 FORCE:

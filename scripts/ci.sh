@@ -56,6 +56,16 @@ step floorplan_bad python3 tests/cases/floorplan_bad.py
 step equivalence  make equivalence NUM_THREADS="$THREADS"
 step early        signoff_step build/signoff/early --early build/cunene_fic/3_place_detail.def
 
+# The 1.333 GHz grade: the bench at 0.750 ns through its own configuration
+# (its listed misses are rows of tb/pending, so the verdict is OPEN), the
+# flow through placement with its checks, and its early sign-off
+step grade_function  signoff run signoff/cunene_fic_1333.toml --only lock,design,bench --out build/signoff/ci_grade
+step grade_place     make grade-place NUM_THREADS="$THREADS"
+step grade_floorplan make floorplan-check-grade
+step grade_bad       python3 tests/cases/grade_bad.py
+step grade_early     signoff run signoff/cunene_fic_1333.toml --early build/cunene_fic_1333/3_place_detail.def \
+                     --out build/signoff/ci_grade_early
+
 echo
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,108 @@
+# ==============================================================================
+# cunene_fic_1333.toml : sign-off configuration of the 1.333 GHz grade
+# ==============================================================================
+
+include = "signoff/cunene_fic_1333.limits.toml"
+design  = "designs/cunene_fic_1333.json"
+
+# Release 1.1's patched sources, implemented afresh at 750 ps in a build
+# folder of its own
+[files]
+synth = "build/cunene_fic_1333/1_synth.v"
+def   = "build/cunene_fic_1333/6_final.def"
+gds   = "build/cunene_fic_1333/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cunene_fic_1333.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cunene_fic_1333.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's simulation model ORs each write into the old word, so the macros
+# are simulated with models that replace the word, as the macro does.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/eco/src/rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco/src/rtl/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Frozen footprint
+# ------------------------------------------------------------------------------
+
+# The grade is a drop-in for release 1.1 on the same chip floorplan, so its
+# outline, its pins at their places and their order are those of release
+# 1.1's final layout. Placement, tree and routing are new and not frozen.
+[frozen]
+start  = "build/eco/6_final.def"
+keep   = ["outline", "pins", "pin_order"]
+reason = "the 1.333 GHz grade replaces release 1.1 in the same chip floorplan, so its outline and pins, their places and their order may not change"
+
+# ------------------------------------------------------------------------------
+# Views of the grade
+# ------------------------------------------------------------------------------
+
+# The abstract and the timing models of the grade, written from its layout,
+# are committed in views/1333
+[[rebuilt]]
+committed = "views/1333/cunene_fic.lef"
+built     = "build/handoff_1333/lef/cunene_fic.lef"
+
+[[rebuilt]]
+committed = "views/1333/cunene_fic_*.lib"
+built     = "build/handoff_1333/lib/cunene_fic_*.lib"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Resets enter their own domain through fic_reset_sync. The shift mode is not
+# searched once every flop is a scan flop with scan_en held high.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through a two-flop synchronizer into its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_main.rst", "u_reset_ring.rst"]
+reason = "each domain sees the other's synchronous reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.write_request", "u_ring_cdc.write_ack", "u_ring_cdc.snapshot_request", "u_ring_cdc.snapshot_ack", "u_ring_node.alarm_toggle"]
+reason = "toggle requests and acknowledges of the write and snapshot handshakes, and the ring alarm toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.held_group", "u_ring_cdc.held_index", "u_ring_cdc.held_payload"]
+reason = "held write command, stable while its request is open and taken when the synchronized request differs from the acknowledge"
+
+# Bit 75 of the held snapshot carries strict to the ring side
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.snapshot_held"]
+reason = "held snapshot of status and counters, stable while its request is open and taken when the synchronized request changes"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan, each in its own flavour, and stitched after global placement"

@@ -460,3 +460,78 @@ E4    medium    The change adds three flops,    The ECO writes a new chain      
                 than its table says and its
                 data sense flips.
 ====  ========  ==============================  ==============================  ========================  ========================
+
+6 The 1.333 GHz Grade of Release 1.2
+====================================
+
+Cases G1 to G5 come from a review of the grade's plan and limits against the
+requirements, the released project and release 1.1's sign-off, made before
+the grade was built. The plan and the grade's limits were corrected with
+their fixes. The rows name the grade's runs (Runs 014 to 017), its sign-off
+(``signoff/cunene_fic_1333.toml``), its own checks (``make grade-checks``)
+and their bad-input cases (``tests/cases/grade_bad.py``), with their
+results.
+
+====  ========  ==============================  ==============================  ========================  ========================
+Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
+====  ========  ==============================  ==============================  ========================  ========================
+G1    high      Port budgets scaled with the    The grade keeps 400, 355 and    The sign-off's ``sdc``    passed (Run 017): sdc 21
+                period (45%, 40% and 50% of     445 ps, in its limits and its   and ``slack`` checks on   of 21, slack 36 of 36,
+                750 ps: 337.5, 300 and 375 ps)  constraints, and the fill       the grade                 ``fill_valid`` to the
+                ease the delays outside the     class is planned at -12 ps                                beat enables +34.6 ps in
+                block, which the abutting       (Cunene-FIC Specification,                                Run 014 and +100.3 ps in
+                fetch unit still needs, and     sections 13.2 and 13.4).                                  Run 017
+                the sign-off takes a limit
+                only as a floor.
+
+G2    high      ``fill_valid`` to the beat      Hold delay goes on the data     Setup at SS and hold at   passed (Run 017):
+                enables and ``fill_data`` to    leg ahead of the enable mux:    FF of both legs in each   ``fill_valid`` setup
+                the same D pins share a         the mux and its net to the D    run record, and the       +100.3 ps, ``fill_data``
+                segment. Release 1.1 closed     pin are held, so no repair      drivers of the beat       hold +15.4 ps, 128 of
+                FF hold at +3.4 ps with         buffers behind it or changes    registers' D pins         128 beat data D pins
+                buffers behind the mux, on the  its flavour. SLVT goes on the   (``port_legs.py``)        driven by their LVT
+                setup path. An SLVT cell there  ``fill_valid`` fan-out ahead                              mux; Run 014 had 95 of
+                or a later register clock       of the muxes, and the port                                128 behind a hold buffer
+                moves the failure from one      registers stay at their pins                              and Run 016 126 of 128
+                check to the other.             on the tree's leaves
+                                                (Specification, section 13.5).
+
+G3    high      Useful skew up to 80 ps uses    The tree keeps its 45 ps        The SRAM latency search   passed (Run 017): 21 ps
+                the SRAM clock latency margin:  bound; the tolerated latency    with its floor on the     (tag) and 14 ps (bitmap)
+                the fake view gives 0 ps of     has a floor of 14 ps (tag) and  grade's routed layout     at FF, both limited by
+                internal latency, and with      10 ps (bitmap) at SS and FF,    (``make                   hold; setup of the
+                skew spent to 80 ps and the     with the bitmap read setup      sram-latency-grade``),    bitmap read 46 ps at SS;
+                bitmap read near 0 ps the       counted, and the search fails   and its bad-input case    skew 28.1 ps; the case
+                tolerated latency falls to      below it.                       (a floor of 400 ps)       with 400 ps fails
+                about 0 while every check
+                passes.
+
+G4    medium    Hold repair after the tree      Hold repair after the tree,     Shift-mode hold at FF     passed (Run 017): shift
+                and after global routing reads  after global routing and in     after each repair stage   hold +10.0 ps before and
+                only the functional             the ECO stage also reads the    (the stage logs) and in   after the shift repair
+                constraints, where ``scan_en``  shift constraints               the sign-off              at the tree and at
+                is 0, so hold on new            (``FLOW_SHIFT_SDC``).                                     global routing, +7.3 ps
+                flop-to-flop chain links at                                                               at the ECO stage; sign-
+                FF is first seen at sign-off.                                                             off shift hold at FF
+                                                                                                          +6.8 ps. The functional
+                                                                                                          repair had already mended
+                                                                                                          the links, whose scan
+                                                                                                          input hold is timed in
+                                                                                                          func mode too.
+
+G5    high      SLVT cells cannot enter the     Every step that reads cells     The Vt check, scan        passed (Run 017): SLVT
+                layout through the reused       takes each flavour in use:      shift, four-state, LVS    143 of 47,920 (0.30%),
+                scripts: setup reads only LVT,  cell LEF and Liberty at every   and the GDS merge on the  scan shift 9 chains,
+                the scan shift, four-state and  corner (``FLOW_VTS``), the      grade's layout, and the   four-state after each
+                GDS merge know only LVT         register views, the GDS merge,  bad-input cases (30%      reset, LVS 7 of 7, DRC 3
+                masters, so repair has no SLVT  the scan shift and four-state   SLVT fails the Vt check;  of 3; the bad-input
+                master, the Vt check passes at  models, the floorplan check     a flop with no model      cases fail as they
+                0%, and an SLVT cell that gets  and the picture; the scan swap  fails the scan shift)     should
+                in stops those checks.          keeps each flop's flavour.
+====  ========  ==============================  ==============================  ========================  ========================
+
+The grade also meets a limit that no review case names: the locked bench
+cannot judge its reload test at 0.750 ns (Specification, section 13.8). That
+run is a listed miss in ``tb/pending``, with the coverage and mutant checks
+that depend on it, and the grade's sign-off verdict is therefore OPEN, not
+PASS.

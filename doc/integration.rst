@@ -26,7 +26,18 @@ These notes cover release 1.1, which adds a strict mode for code outside
 the protected window (Cunene-FIC Interface, section 12). Release 1.1 is
 made as an ECO on the routed database of release 1.0, and every view is
 rebuilt from the ECO database. The measured figures of sections 4, 8 and 9
-are those of the release 1.0 layout (Run 010).
+are those of the release 1.0 layout (Run 010) unless a section names
+another.
+
+They also cover release 1.2, which holds two grades of release 1.1: release
+1.1 itself at 1.125 GHz, and a grade at 1.333 GHz (``cunene_fic_1333``,
+Cunene-FIC Specification, section 13) for a cluster whose fetch unit runs at
+that clock. The grade has release 1.1's function, pins, pin order and port
+budgets, on the same outline, so the chip floorplan is the same for both
+grades. It has its own layout and its own views, and only the main clock's
+period (750 ps) and the figures derived from it differ at the boundary:
+the reset budgets (section 4.5), the chain lengths (section 8), and the
+timing models.
 
 2 Views
 =======
@@ -42,6 +53,26 @@ models of release 1.1 are also committed in ``views/``, and those of release
 copies with the ones it builds again. The LEF pins of the two releases are
 the same, in shape and order. The GDS, netlist, parasitics and constraints
 are not kept in the repository.
+
+The views of the 1.333 GHz grade are written by ``make handoff-grade`` from
+the grade's layout (``build/cunene_fic_1333``) into ``build/handoff_1333/``,
+with the grade's own constraints (``constraints/cunene_fic_1333.*.sdc``);
+``make signoff`` writes them after building the grade. The files are named
+as in the table below. The LEF abstract and the three timing models of the
+grade are committed in ``views/1333/``, and the grade's sign-off compares
+them with the ones it builds again. The grade's LEF has the same pin blocks
+as release 1.1's, line for line; its obstructions differ. A chip that takes
+the grade reads the views of ``views/1333/`` and the grade's constraints,
+and one that takes release 1.1 reads those of ``views/``: the two sets are
+not mixed.
+
+==================  ====================  ====================  ======================
+Grade or release    Main clock            Committed views       Built views
+==================  ====================  ====================  ======================
+Release 1.0.1       889 ps (1.125 GHz)    ``views/1.0/``        ``build/handoff/``
+Release 1.1         889 ps (1.125 GHz)    ``views/``            ``build/handoff_strict/``
+Release 1.2 grade   750 ps (1.333 GHz)    ``views/1333/``       ``build/handoff_1333/``
+==================  ====================  ====================  ======================
 
 ==================================  ===========================================
 View                                File in ``build/handoff/``
@@ -165,8 +196,9 @@ The requirements at the boundary are given in the table below.
 ========================  ====================================================
 Item                      Requirement
 ========================  ====================================================
-``clk``                   1.125 GHz (889 ps), pin near the middle of the
-                          south edge
+``clk``                   1.125 GHz (889 ps) for release 1.1, 1.333 GHz
+                          (750 ps) for the grade of release 1.2; pin near
+                          the middle of the south edge
 ``ring_clk``              100 MHz, asynchronous to ``clk``, pin on the west
                           edge
 Shift mode                both clocks at 200 MHz, ``scan_en`` high
@@ -190,7 +222,12 @@ The clock insertion delay inside the block is at most 350 ps by target and
 is carried in the Liberty models. The port budgets (fill inputs 400 ps,
 branch inputs 355 ps, verdict and ready outputs 445 ps, ring ports 4 ns)
 assume that the chip's clock reaches the fetch unit's registers at the mean
-arrival of ``clk`` at the block's port registers.
+arrival of ``clk`` at the block's port registers. The 1.333 GHz grade keeps
+the same budgets in picoseconds, and its table clear after ``rst_n`` takes
+the same 256 cycles, 192 ns. Its insertion delay is 250.5 ps at SS in its
+clock report (Run 017), against 265.1 ps for release 1.0's layout, which
+release 1.1 keeps, so a chip that balances its tree to one grade's views is
+balanced to that grade alone.
 
 4.1 Power-up and reset lengths
 ------------------------------
@@ -273,6 +310,24 @@ pins, the clock report of the same layout gives an insertion delay of
 265.1 ps, a skew of 57.1 ps and a hold-buffer share of 2.82% at SS, against
 limits of 350 ps, 80 ps and 10%.
 
+The figures of the 1.333 GHz grade's layout (Run 017, ``make
+handoff-grade``) are given in the table below, with the same estimates.
+
+======  ======  ===============  ===============  ===============  =========  ============
+Group   Corner  SRAM clock pins  Launching regs   Capturing regs   Skew       Hold buffers
+======  ======  ===============  ===============  ===============  =========  ============
+Tag     SS      239.9 to 250.5   215.7 to 234.7   217.4 to 221.4   34.7 ps    1.46%
+Tag     TT      174.8 to 185.1   157.3 to 175.6   160.2 to 163.7   27.7 ps    1.46%
+Tag     FF      137.5 to 148.1   124.0 to 142.3   127.6 to 130.7   24.2 ps    1.46%
+Bitmap  SS      239.8 to 248.5   216.8 to 235.4   213.5 to 213.7   35.1 ps    0.78%
+Bitmap  TT      174.9 to 181.6   157.4 to 173.5   156.2 to 156.5   25.3 ps    0.78%
+Bitmap  FF      137.4 to 143.3   122.8 to 138.2   123.0 to 123.3   20.6 ps    0.78%
+======  ======  ===============  ===============  ===============  =========  ============
+
+Over all main-domain registers and SRAM clock pins, the grade's clock report
+gives an insertion delay of 250.5 ps, a skew of 44.8 ps and a hold-buffer
+share of 3.65% at SS.
+
 4.4 SRAM clock latency tolerance
 --------------------------------
 
@@ -293,6 +348,22 @@ Tag bank      14 ps      hold at FF into ``wd_in``; then skew at SS (40 ps), hol
 Bitmap bank   10 ps      hold at FF into ``addr_in``; then skew at SS (34 ps), hold
                          at SS (55 ps), read setup at SS (119 ps)
 Both types    10 ps      hold at FF into the bitmap banks' ``addr_in``
+============  =========  ===========================================================
+
+In the 1.333 GHz grade the search is a check with a floor of 14 ps for the
+tag banks and 10 ps for the bitmap banks at SS and FF (``make
+sram-latency-grade``), and it fails below them (Cunene-FIC Design Review,
+case G3). The grade's layout tolerates the figures below (Run 017).
+
+============  =========  ===========================================================
+Macro type    Tolerance  Limiting check, then the next ones
+============  =========  ===========================================================
+Tag bank      21 ps      hold at FF into ``addr_in``; then skew at SS (35 ps), hold
+                         at SS (87 ps), read setup at SS (137 ps)
+Bitmap bank   14 ps      hold at FF into ``wd_in``; then skew at SS (37 ps), read
+                         setup at SS into ``alarm_branch`` (68 ps), hold at SS
+                         (80 ps)
+Both types    14 ps      hold at FF into the bitmap banks' ``wd_in``
 ============  =========  ===========================================================
 
 The tolerance at FF is the margin that hold repair leaves on the SRAM
@@ -333,6 +404,23 @@ Reset           Mode   Bound     SS budget   TT budget   FF budget
 ``rst_n``       shift  2,889 ps  2,843.1 ps  2,857.4 ps  2,864.3 ps
 ``ring_rst_n``  func   4,889 ps  4,847.5 ps  4,860.7 ps  4,864.7 ps
 ``ring_rst_n``  shift  2,889 ps  2,847.5 ps  2,860.7 ps  2,864.7 ps
+==============  =====  ========  ==========  ==========  ==========
+
+The 1.333 GHz grade bounds the same paths by its own main period of 750 ps:
+750 ps for ``rst_n`` and 4,750 ps for ``ring_rst_n`` in functional mode, and
+2,750 ps for both in shift mode, where the shift constraints take 750 ps as
+the main period. Its budgets are given in the table below, from the model
+check of the grade's views in Run 017 (path inside the block at SS, TT and
+FF: 63.45, 42.20 and 32.18 ps for ``rst_n``, 47.16, 34.36 and 29.79 ps for
+``ring_rst_n``). A chip that takes the grade uses these, not release 1.1's.
+
+==============  =====  ========  ==========  ==========  ==========
+Reset, grade    Mode   Bound     SS budget   TT budget   FF budget
+==============  =====  ========  ==========  ==========  ==========
+``rst_n``       func   750 ps    686.5 ps    707.8 ps    717.8 ps
+``rst_n``       shift  2,750 ps  2,686.5 ps  2,707.8 ps  2,717.8 ps
+``ring_rst_n``  func   4,750 ps  4,702.8 ps  4,715.6 ps  4,720.2 ps
+``ring_rst_n``  shift  2,750 ps  2,702.8 ps  2,715.6 ps  2,720.2 ps
 ==============  =====  ========  ==========  ==========  ==========
 
 5 Fetch Unit
@@ -493,6 +581,20 @@ written again with each new one (``make scan-shift``).
 The chain table of release 1.1 is written by the ECO from its own database
 (``build/eco/5_2_strict.scan.rpt``), and the scan shift check of the ECO
 layout reads it (``make scan-shift-strict``).
+
+The 1.333 GHz grade has chains of its own, stitched by location at its own
+global placement, with the same ports, clocks and domains. Its table is
+written at that placement (``build/cunene_fic_1333/3_place_global.scan.rpt``)
+and read by the scan shift check of the grade (``make scan-shift-grade``),
+which traced the chains below on the grade's final netlist in Run 017. A
+chip that takes the grade uses this table, not release 1.1's.
+
+=====  ============  =====  ===========
+Chain  Clock         Flops  Data out
+=====  ============  =====  ===========
+0-7    ``clk``       665    inverted
+8      ``ring_clk``  416    true
+=====  ============  =====  ===========
 
 9 Power
 =======

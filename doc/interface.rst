@@ -502,3 +502,20 @@ Target outside the window (section 4)   pass, no alarm  in strict mode abort and
 
 With control bit 1 written as 0, release 1.1 behaves at its ports and in
 its registers as release 1.0 does.
+
+13 Release 1.2: the 1.333 GHz Grade
+===================================
+
+Release 1.2 holds two grades of release 1.1: release 1.1 itself at 1.125
+GHz, and a grade at 1.333 GHz (``cunene_fic_1333``, Cunene-FIC
+Specification, section 13). The grade is built from release 1.1's RTL with
+no change, so its ports, frames, registers, resets and cycle behaviour equal
+release 1.1's as this document gives them, in both strict settings: a fill
+verdict 11 cycles after the last beat, a branch verdict 4 cycles after the
+check, one line every 4 cycles and one check every cycle. Its pins, their
+places and their order equal release 1.1's, and its port budgets are the
+same in picoseconds (Cunene-FIC Integration Notes, section 4), so a fetch
+unit that meets release 1.1's budgets meets the grade's at 1.333 GHz. Only
+the main clock's period differs: 750 ps in place of 889 ps. At 1.333 GHz a
+line every 4 cycles is 21.3 GB/s of fills, and the table clear after a main
+reset, 256 cycles, lasts 192 ns.

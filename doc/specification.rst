@@ -897,3 +897,218 @@ Run                             Contents
 
 The checks that cover the change are given with their cases in Cunene-FIC
 Design Review, section 5.
+
+13 Release 1.2: the 1.333 GHz Grade
+===================================
+
+13.1 Product
+------------
+
+Release 1.2 adds a faster grade of release 1.1 for a cluster whose fetch
+unit runs at 1.333 GHz. The grade has release 1.1's function, ports and
+cycle behaviour, strict window included, and is built from release 1.1's
+sources (the patch ``eco/strict.patch`` applied to the release 1.0 RTL)
+with no change of RTL. It is a drop-in for release 1.1: the same outline
+(264.708 x 166.320 um), the same pins at the same places in the same order,
+signals on M1 to M7 and power on M8 and M9, so the chip floorplan does not
+change between the grades. Its names are those of release 1.1; its
+sign-off configuration and locked limits are ``cunene_fic_1333``. Release
+1.1 stays as it is at 1.125 GHz and keeps building, and release 1.2 holds
+both grades. Cunene-FIC Interface, section 13 states that the grade's ports
+and cycle behaviour equal release 1.1's.
+
+13.2 Targets
+------------
+
+The targets of the grade are given in the table below. Each figure not named
+is that of release 1.1 (section 8). The port budgets are the fetch unit's
+delays outside the block, which abuts it on the same floorplan, so they stay
+in picoseconds and the block's share of each port cycle shrinks by the full
+139 ps (Cunene-FIC Design Review, case G1).
+
+===================================  ====================================================  ==========================
+Target                               Limit                                                 Checked by
+===================================  ====================================================  ==========================
+Main clock                           750 ps (1.333 GHz) at SS, 0.63 V, 100 C, 5% OCV;      sign-off timing
+                                     hold at SS and FF
+Clock uncertainty                    27 ps setup, 8 ps hold                                sign-off timing
+Fill, branch and output budgets      400 ps, 355 ps and 445 ps outside the block           sign-off timing
+Ring ports, ring clock, scan shift   4 ns, 100 MHz asynchronous, 200 MHz on both clocks    sign-off timing
+Clock tree                           insertion at most 350 ps, skew at most 80 ps over     clock report
+                                     main flops and SRAM clock pins, built with the
+                                     45 ps bound of release 1.0
+SRAM clock latency tolerated         at least 14 ps (tag banks) and 10 ps (bitmap banks)   SRAM latency search with
+                                     at SS and FF, bitmap read setup counted               its floor
+SLVT cells, hold buffers             at most 25% of cells; under 10% of cell area          Vt mix, clock report
+Static IR drop                       3% per rail, with 5.93 mW per 256x128 and 3.56 mW     sign-off IR check
+                                     per 256x64 macro (estimates)
+Fill and branch latency              11 and 4 cycles, as release 1.1                       bench latency figures
+Throughput                           4 cycles a line (21.3 GB/s), 1 cycle a check, in      ``test=workload``,
+                                     both strict settings                                  ``test=strict_workload``
+Footprint                            outline, pins, their places and order of release 1.1  sign-off ``frozen`` check
+Size                                 about 48,000 cells (ceiling 96,000)                   sign-off size check
+===================================  ====================================================  ==========================
+
+13.3 Budgets at 750 ps
+----------------------
+
+The budgets below are derived as in section 7.3, at the slow corner with 5%
+OCV and the uncertainty, from the mean clock arrival for the ports. The SRAM
+read rests on the fake macro view, typical only, with its delays derated by
+10% early and late (section 10), so its budget is an estimate.
+
+==============================  ==============  ==============================
+Path                            Budget          Derivation
+==============================  ==============  ==============================
+Register to register, local     602 ps          750 less 27 uncertainty, 66
+                                                clock to output, 25 setup and
+                                                30 OCV (SDFHx1, LVT, SS)
+Across the block's depth        about 577 ps    602 less a further 25 ps of
+                                                OCV on unshared clock
+SRAM to register                436 ps          750 less 27, 240 read (218 ps
+                                                + 10%), 25 setup and 22 OCV
+Register to SRAM pin            577 ps          750 less 27, 66, 50 SRAM setup
+                                                and 30 OCV
+Fill inputs                     298 ps inside   750 less 400 outside, 27 and
+                                                25
+Branch inputs                   343 ps inside   750 less 355 outside, 27 and
+                                                25
+Verdict and ready outputs       212 ps inside   750 less 445 outside, 27 and
+                                                66
+Ring ports                      4 ns outside    on ``ring_clk``, unchanged
+Port registers                  37 ps or 5%     of the period, from the mean
+                                                clock arrival
+==============================  ==============  ==============================
+
+The resets keep their rule: the path from each reset input to the first
+stage of its synchronizer is bounded to one main period past the port's
+budget, now 750 ps for ``rst_n`` and 4,750 ps for ``ring_rst_n`` in
+functional mode, and 2,750 ps for both in shift mode, where the main period
+of the shift constraints is 750 ps. The chip's budgets from these bounds are
+given in Cunene-FIC Integration Notes, section 4.5.
+
+13.4 Path classes
+-----------------
+
+At 889 ps the sign-off of release 1.1 has its worst setup endpoints at SS in
+the four classes of the table below. Moving to 750 ps takes 139 ps from each,
+which gives the estimate before any new work. The figures of release 1.1 are
+read from its sign-off run in Run 013, those of the grade from its sign-off
+runs in Runs 014 to 017, by ``scripts/path_classes.py``, which takes the worst
+endpoint of each class from the sign-off's endpoint table.
+
+=========================================  ===========  ===========  =========  =========
+Class                                      Release 1.1  Estimate at  Grade,     Grade,
+                                           at 889 ps    750 ps       Run 014    Run 017
+=========================================  ===========  ===========  =========  =========
+Bitmap read to slot select to              +124.9 ps    -14 ps       +48.8 ps   +72.1 ps
+``alarm_branch`` and the branch verdict
+``fill_valid`` to the beat enables         +129.2 ps    -12 ps       +34.6 ps   +100.3 ps
+GF(2^64) partial product slices            +148.1 ps    +9 ps        +55.1 ps   +92.6 ps
+Key power issue to each lane's operand     +148.2 ps    +9 ps        +89.9 ps   +117.7 ps
+=========================================  ===========  ===========  =========  =========
+
+The plan's estimate for the fill class, -12 ps, came from a slack of
++126.7 ps; the sign-off endpoint table of release 1.1 gives +129.2 ps for
+``fill_valid`` to ``fill_beat_data[15]``. The grade's first implementation
+(Run 014) is a new synthesis at 750 ps and new placement, tree and routing,
+so every class is better than the estimate, which only subtracts the
+period.
+
+13.5 Vt and hold plan
+---------------------
+
+Every cell is LVT unless its cone is chosen for SLVT by slack, and the SLVT
+share may not exceed 25% of cells. Synthesis maps to LVT alone. From the
+floorplan on, the flow reads the LVT and SLVT cell LEFs and Liberty at every
+corner that a stage times (``FLOW_VTS``). Each repair of a stage runs in
+LVT first; then a second setup repair, which may choose SLVT, changes only
+cells of the paths still short of a 60 ps setup margin (``FLOW_VT_SETUP``
+and ``GRADE_VT_MARGIN``), so SLVT goes cone by cone to the paths that timing
+shows short, never as a blanket swap. Hold repair never chooses SLVT. RVT
+is not used: the hold buffers stay under 10% of cell area in LVT.
+
+The fill port registers are caught between setup and hold (Cunene-FIC Design
+Review, case G2): ``fill_valid`` reaches the enable of every beat register
+and ``fill_data`` its data input, through the same enable mux. In release 1.1
+the hold of ``fill_data`` at FF was closed with buffers behind the mux, on
+the setup path of ``fill_valid``. In the grade:
+
+- Hold delay for the fill and branch inputs goes on the data leg ahead of the
+  enable mux. Each enable mux and its net to the D pin are held from
+  detailed placement on (``FLOW_PORT_DATA_LEGS``), so hold repair pads the
+  data leg: in Run 017 every ``fill_data`` input buffer is a delay cell
+  (``HB1xp67``), 120 of the 128 legs have one or two more delay cells ahead
+  of the ``AO32x1`` enable mux, and no buffer stands between a mux and its
+  register.
+- The enable fan-out of ``fill_valid`` takes SLVT at the ECO stage: every
+  cell that ``fill_valid`` reaches, up to the registers, except the cells
+  that a fill data, address or ID port also reaches (``FLOW_VT_CONE``). The
+  data leg and the mux keep LVT and their hold delay.
+- The port registers keep their place at the pins and their clock from the
+  leaves of the tree, bounded at 45 ps of skew, so their clock stays within
+  the port-register budget of section 13.3 from the mean arrival.
+
+The setup and hold of both legs before and after are given in the run
+records, and summed up in Cunene-FIC Design Review, case G2.
+
+13.6 Implementation
+-------------------
+
+The grade is a full flow from release 1.1's sources in ``build/cunene_fic_1333``
+(``make grade``), not an ECO: its own synthesis at 750 ps, floorplan, scan
+swap and stitching, placement, tree, routing and a timing ECO stage on the
+routed database, then fill and GDS. The floorplan, pin and grid scripts of
+release 1.0 are reused with the held outline, the pin table and the grid,
+and the macro band, its pairs and channels are those of release 1.0. The
+slot select logic (the fan-in of ``alarm_branch`` and ``verdict_pass`` that
+the bitmap banks reach) is held in a region between the bitmap banks and the
+south edge, where the branch verdict registers stay at their pins
+(``FLOW_SLOT_GUIDE``). Hold repair after the tree, after global routing and
+in the ECO stage also reads the shift constraints (``FLOW_SHIFT_SDC``),
+because the chains stitched by location have flop-to-flop links with no
+logic between them (case G4).
+
+The first synthesis at 750 ps gave 41,484 cells with 5,736 registers and
+the 16 macros (41,468 standard cells in the sign-off's count; release 1.1
+had 40,298), within the estimate of about 48,000 and the ceiling of
+96,000. The floorplan gives 53.43% utilization on the held core and the
+placement 53.92% (floorplan check of Run 017).
+
+13.7 Constraints and exceptions
+-------------------------------
+
+The grade has its own constraints per mode,
+``constraints/cunene_fic_1333.func.sdc`` and
+``constraints/cunene_fic_1333.shift.sdc``, which equal release 1.1's but
+for the main period of 750 ps, and share the common file. The port budgets
+count from the mean clock arrival as in release 1.1. Every exception of
+release 1.1 holds again at 750 ps, for the reasons of section 10: the
+crossings between ``clk`` and ``ring_clk`` in each direction are bounded by
+one main period, now 750 ps, and their hold checks are removed; the reset
+inputs are bounded to one main period past their port budgets, and their
+hold checks are removed. No multicycle or false path inside one clock is
+added. A held bus is still captured at least two main periods after its
+launch behind a two-flop synchronizer, so one period of 750 ps still leaves
+it settled.
+
+13.8 Verification
+-----------------
+
+The grade is judged by the bench of release 1.1, unchanged and locked, at
+0.750 ns from its own design description (``designs/cunene_fic_1333.json``),
+with release 1.1's twelve runs. Eleven runs pass. The run
+``test=enable,reload`` stops in its second test, at the bench's own check
+of its sequence: the reload test writes the key and the base over the
+100 MHz ring while the table clear runs, and needs both writes to end within
+the clear's 256 main cycles after the main reset. At 0.750 ns the clear lasts
+192 ns and the two ring writes end after it, so the bench reports "bench
+sequence: clear over before the key and base writes" before it judges the
+design. The same RTL passes the run at 0.889 ns in release 1.1. Neither the
+bench nor the RTL may change for the grade, so the run is a listed miss in
+``tb/pending``, and the coverage and mutant checks, which first need every
+run to pass, are open with it on the grade's configuration; both pass on
+the same RTL in release 1.1's configuration. The random start of the grade
+runs the twelve runs from three drawn power-up states at 0.750 ns and takes
+the three runs of ``test=enable,reload`` as listed misses only where their
+first error is that sequence check (``tests/listed_misses_1333.txt``).

@@ -33,6 +33,10 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 011    2026-12-26 01:56  release         +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
 012    2026-12-26 06:27  release         +124.9  0    +3.4     0         0 router, 0 deck        6,388.9   46,778
 013    2026-12-26 08:18  release (ECO)   +124.9  0    +3.4     0         0 router, 0 deck        6,391.7   46,800
+014    2026-12-26 10:28  sign-off, 1333  +34.6   0    +7.7     0         0 router, 0 deck        6,533.7   48,527
+015    2026-12-26 10:42  slack, 1333     +44.6   0    +9.0     0         0 router, n/a           n/a       48,165
+016    2026-12-26 11:02  sign-off, 1333  +65.7   0    +8.8     0         0 router, 0 deck        6,568.3   48,249
+017    2026-12-26 11:16  sign-off, 1333  +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -60,3 +64,14 @@ reproduce sign-off, from a clean checkout of ``09d5d42``
 (``012_handoff_views.rst``). Run 013 is release 1.1, the strict window as an ECO on the release 1.0
 layout, with both releases signed off from a clean checkout of ``4c00d23``
 (``013_strict_eco.rst``).
+
+Runs 014 to 017 are the 1.333 GHz grade of release 1.2 (``1333`` in the
+table), a full flow at 750 ps from release 1.1's sources in a build folder of
+its own, and their slacks are at 750 ps. Run 014 is its first layout, Run 015
+added the slot select guide and SLVT on the ``fill_valid`` enable fan-out,
+Run 016 let the SLVT repair aim at a 60 ps margin, and Run 017 held the port
+registers' enable muxes so that hold delay goes on the data legs; Run 017 is
+the grade's layout. Run 015's sign-off ran only its slack, electrical,
+parasitics, corners and clocks checks. Their records are
+``014_grade_first.rst``, ``015_grade_guide_cone.rst``,
+``016_grade_slvt_margin.rst`` and ``017_grade_data_legs.rst``.

@@ -16,6 +16,23 @@ cunene_fic,setup_slack_ns,0.124916
 cunene_fic,synth_cells,40434
 cunene_fic,timed_endpoints,26396
 cunene_fic,wire_length_um,416897
+cunene_fic_1333,bench_branch_cycles_per_check,1
+cunene_fic_1333,bench_branch_latency,4
+cunene_fic_1333,bench_fill_cycles_per_line,4
+cunene_fic_1333,bench_fill_latency,11
+cunene_fic_1333,cell_area_um2,6519.3
+cunene_fic_1333,core_area_um2,43099.9
+cunene_fic_1333,die_area_um2,44026.2
+cunene_fic_1333,excepted_endpoints,908
+cunene_fic_1333,exceptions,14
+cunene_fic_1333,hold_slack_ns,0.006816
+cunene_fic_1333,max_delays_ns,8.25
+cunene_fic_1333,period_ns,0.75
+cunene_fic_1333,power_mw,89.8929
+cunene_fic_1333,setup_slack_ns,0.072149
+cunene_fic_1333,synth_cells,41468
+cunene_fic_1333,timed_endpoints,26408
+cunene_fic_1333,wire_length_um,429355
 cunene_fic_strict,bench_branch_cycles_per_check,1
 cunene_fic_strict,bench_branch_latency,4
 cunene_fic_strict,bench_fill_cycles_per_line,4

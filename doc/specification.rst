@@ -955,7 +955,7 @@ Size                                 about 48,000 cells (ceiling 96,000)        
 The budgets below are derived as in section 7.3, at the slow corner with 5%
 OCV and the uncertainty, from the mean clock arrival for the ports. The SRAM
 read rests on the fake macro view, typical only, with its delays derated by
-10% early and late (section 10), so its budget is an estimate.
+10% early and late in the constraints, so its budget is an estimate.
 
 ==============================  ==============  ==============================
 Path                            Budget          Derivation
@@ -1060,7 +1060,11 @@ The grade is a full flow from release 1.1's sources in ``build/cunene_fic_1333``
 swap and stitching, placement, tree, routing and a timing ECO stage on the
 routed database, then fill and GDS. The floorplan, pin and grid scripts of
 release 1.0 are reused with the held outline, the pin table and the grid,
-and the macro band, its pairs and channels are those of release 1.0. The
+and the macro band, its pairs and channels are those of release 1.0: no
+report gave a cause to change them. The grid of release 1.0 holds the static
+IR drop at 2.27% with the macro power raised to 5.93 and 3.56 mW (Run 017,
+against 2.48% for Run 009's layout at the old power and 3% allowed), so it
+was not strengthened. The
 slot select logic (the fan-in of ``alarm_branch`` and ``verdict_pass`` that
 the bitmap banks reach) is held in a region between the bitmap banks and the
 south edge, where the branch verdict registers stay at their pins

@@ -504,7 +504,11 @@ signoff:
 	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/grade || failed="$$failed signoff-grade"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(GRADE_HELD) grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed"
+	echo "Sign-off and project checks passed"; \
+	for run in full strict grade; do \
+	    grep -q '"verdict": "PASS"' $(SIGNOFF)/$$run/report.json \
+	        || echo "Not signed off: $$run, verdict $$(sed -n 's/.*"verdict": "\([A-Z]*\)".*/\1/p' $(SIGNOFF)/$$run/report.json | head -1) (its open rows are in tb/pending)"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -37,6 +37,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 015    2026-12-26 10:42  slack, 1333     +44.6   0    +9.0     0         0 router, n/a           n/a       48,165
 016    2026-12-26 11:02  sign-off, 1333  +65.7   0    +8.8     0         0 router, 0 deck        6,568.3   48,249
 017    2026-12-26 11:16  sign-off, 1333  +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
+018    2026-12-26 13:57  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -75,3 +76,10 @@ the grade's layout. Run 015's sign-off ran only its slack, electrical,
 parasitics, corners and clocks checks. Their records are
 ``014_grade_first.rst``, ``015_grade_guide_cone.rst``,
 ``016_grade_slvt_margin.rst`` and ``017_grade_data_legs.rst``.
+
+Run 018 is release 1.2 from a clean checkout of ``b75096c``: ``make
+signoff`` rebuilt releases 1.0 and 1.1 and the grade, each to its DEF byte
+for byte, and ran the sign-off command and the project's checks on all three;
+``make handoff-check`` passed; the grade's release run failed on the four
+rows of ``tb/pending`` (``018_release_1_2.rst``). Its row gives the grade's
+figures; those of releases 1.0 and 1.1 are those of Run 013.

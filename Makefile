@@ -37,7 +37,7 @@ include tools/make.mk
         grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade grade-global-route \
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
-        handoff-bad-grade grade-bad picture-grade
+        handoff-bad-grade grade-bad grade-bad-placed picture-grade
 
 all: gds
 
@@ -411,9 +411,15 @@ picture-grade: $(GRADE)/6_final.def
 handoff-bad-grade:
 	$(MAKE) --no-print-directory $(GRADE_HELD) handoff-bad $(GRADE_HANDOFF_SETTINGS)
 
-# The grade's changed checks against one bad input each, on its routed layout
+# The grade's changed checks against one bad input each, on its placed
+# layout, and with the SRAM latency floor on its routed layout
+grade-bad-placed: $(GRADE)/3_place_detail.def
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" RANDOM_START_SIMULATOR="$(RANDOM_START_SIMULATOR)" \
+	    python3 tests/cases/grade_bad.py
+
 grade-bad: $(GRADE)/6_final.def
-	python3 tests/cases/grade_bad.py --routed
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" RANDOM_START_SIMULATOR="$(RANDOM_START_SIMULATOR)" \
+	    python3 tests/cases/grade_bad.py --routed
 
 handoff-check-grade:
 	$(MAKE) --no-print-directory $(GRADE_HELD) handoff-check-views $(GRADE_HANDOFF_SETTINGS)

@@ -62,7 +62,7 @@ step early        signoff_step build/signoff/early --early build/cunene_fic/3_pl
 step grade_function  signoff run signoff/cunene_fic_1333.toml --only lock,design,bench --out build/signoff/ci_grade
 step grade_place     make grade-place NUM_THREADS="$THREADS"
 step grade_floorplan make floorplan-check-grade
-step grade_bad       python3 tests/cases/grade_bad.py
+step grade_bad       make grade-bad-placed -o build/cunene_fic_1333/3_place_detail.def
 step grade_early     signoff run signoff/cunene_fic_1333.toml --early build/cunene_fic_1333/3_place_detail.def \
                      --out build/signoff/ci_grade_early
 

@@ -59,8 +59,16 @@ def vt_mix(folder, placed):
     expect("vt_mix on 30% SLVT", ["python3", "scripts/vt_mix.py", str(bad)], False, "FAIL SLVT")
 
 
+def simulator(name):
+    """A simulator command line that make passes (GATE_SIMULATOR, RANDOM_START_SIMULATOR)."""
+    command = os.environ.get(name, "")
+    if not command:
+        sys.exit(f"grade_bad: {name} is not set; run make grade-bad or make grade-bad-placed")
+    return command
+
+
 def scan_shift(folder, netlist, report):
-    simulator = {"SIMULATOR": "poppy sim --timescale 1ns/1ps --seed 1 -nospecify"}
+    simulator_env = {"SIMULATOR": simulator("GATE_SIMULATOR")}
     text = netlist.read_text()
     flop = re.search(r"^(\s*)SDFHx(\d)_ASAP7_75t_L(\s)", text, re.M)
     if not flop:
@@ -69,11 +77,11 @@ def scan_shift(folder, netlist, report):
     good.write_text(text[:flop.start()] + f"{flop.group(1)}SDFHx{flop.group(2)}_ASAP7_75t_SL{flop.group(3)}"
                     + text[flop.end():])
     expect("scan_shift with one SLVT flop", ["scripts/scan_shift.sh", str(good), str(report)], True,
-           "SCAN SHIFT PASS", simulator)
+           "SCAN SHIFT PASS", simulator_env)
     bad = folder / "scan_no_model.v"
     bad.write_text(text[:flop.start()] + f"{flop.group(1)}SDFHx9_ASAP7_75t_SL{flop.group(3)}" + text[flop.end():])
     expect("scan_shift with a flop that has no model", ["scripts/scan_shift.sh", str(bad), str(report)], False,
-           "SCAN SHIFT FAIL", simulator)
+           "SCAN SHIFT FAIL", simulator_env)
 
 
 def random_start(folder):
@@ -83,9 +91,7 @@ def random_start(folder):
     misses.write_text("+test=workload\ta run that passes, listed as a miss\n")
     sources = sorted(str(path) for path in (ROOT / "rtl").glob("*.sv")) \
         + sorted(str(path) for path in (ROOT / "rtl" / "models").glob("*.sv")) + [str(ROOT / "tb" / "cunene_fic_tb.sv")]
-    env = {"SIMULATOR": "poppy sim --timescale 1ns/1ps --top cunene_fic_tb --seed 1 --two-state=random:@SEED@ "
-                        "--two-state-module cunene_fic",
-           "RANDOM_START_SEEDS": "1", "BENCH_PERIOD_NS": "0.889"}
+    env = {"SIMULATOR": simulator("RANDOM_START_SIMULATOR"), "RANDOM_START_SEEDS": "1", "BENCH_PERIOD_NS": "0.889"}
     expect("random_start with no misses", ["scripts/random_start.sh", str(runs), str(folder / "rs_good")] + sources,
            True, "RANDOM START PASS", env)
     env["RANDOM_START_MISSES"] = str(misses)

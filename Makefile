@@ -413,11 +413,11 @@ handoff-bad-grade:
 
 # The grade's changed checks against one bad input each, on its placed
 # layout, and with the SRAM latency floor on its routed layout
-grade-bad-placed: $(GRADE)/3_place_detail.def
+grade-bad-placed: $(GRADE)/3_place_detail.def $(STRICT_SRC)/patched
 	GATE_SIMULATOR="$(GATE_SIMULATOR)" RANDOM_START_SIMULATOR="$(RANDOM_START_SIMULATOR)" \
 	    python3 tests/cases/grade_bad.py
 
-grade-bad: $(GRADE)/6_final.def
+grade-bad: $(GRADE)/6_final.def $(STRICT_SRC)/patched
 	GATE_SIMULATOR="$(GATE_SIMULATOR)" RANDOM_START_SIMULATOR="$(RANDOM_START_SIMULATOR)" \
 	    python3 tests/cases/grade_bad.py --routed
 

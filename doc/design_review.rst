@@ -526,8 +526,8 @@ G5    high      SLVT cells cannot enter the     Every step that reads cells     
                 GDS merge know only LVT         register views, the GDS merge,  bad-input cases (30%      reset, LVS 7 of 7, DRC 3
                 masters, so repair has no SLVT  the scan shift and four-state   SLVT fails the Vt check;  of 3; the bad-input
                 master, the Vt check passes at  models, the floorplan check     a flop with no model      cases fail as they
-                0%, and an SLVT cell that gets  and the picture; the scan swap  fails the scan shift)     should
-                in stops those checks.          keeps each flop's flavour.
+                0%, and an SLVT cell that gets  and the picture; the scan swap  fails the scan shift and  should (Run 018)
+                in stops those checks.          keeps each flop's flavour.      the four-state check)
 ====  ========  ==============================  ==============================  ========================  ========================
 
 The grade also meets a limit that no review case names: the locked bench

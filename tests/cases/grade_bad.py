@@ -6,9 +6,9 @@
 require it to fail on that fault, after it has passed on the good input:
 
 * vt_mix: a copy of the placed DEF with 30% of its cells renamed to SLVT
-* scan_shift: a copy of the placed netlist with one flop in SLVT (passes,
-  since every flavour has a model), and one with a flop of a flavour-named
-  master that the kit lacks (fails, no model)
+* scan_shift and four_state: a copy of the placed netlist with one flop in
+  SLVT (passes, since every flavour has a model), and one with a flop of a
+  flavour-named master that the kit lacks (fails, no model)
 * random_start: a list of misses that names a run that passes
 * sram_latency (with --routed): a floor above what the layout tolerates
 """
@@ -81,7 +81,24 @@ def scan_shift(folder, netlist, report):
     bad = folder / "scan_no_model.v"
     bad.write_text(text[:flop.start()] + f"{flop.group(1)}SDFHx9_ASAP7_75t_SL{flop.group(3)}" + text[flop.end():])
     expect("scan_shift with a flop that has no model", ["scripts/scan_shift.sh", str(bad), str(report)], False,
-           "SCAN SHIFT FAIL", simulator_env)
+           "SCAN SHIFT FAIL: no kit model for SDFHx9_ASAP7_75t_SL", simulator_env)
+
+
+def four_state(folder, netlist, rtl):
+    simulator_env = {"SIMULATOR": simulator("GATE_SIMULATOR")}
+    text = netlist.read_text()
+    flop = re.search(r"^(\s*)SDFHx(\d)_ASAP7_75t_L(\s)", text, re.M)
+    if not flop:
+        sys.exit("grade_bad: no LVT scan flop in the netlist")
+    good = folder / "four_state_slvt.v"
+    good.write_text(text[:flop.start()] + f"{flop.group(1)}SDFHx{flop.group(2)}_ASAP7_75t_SL{flop.group(3)}"
+                    + text[flop.end():])
+    expect("four_state with one SLVT flop", ["scripts/four_state.sh", "--rtl", str(rtl), str(good)], True,
+           "FOUR STATE PASS", simulator_env)
+    bad = folder / "four_state_no_model.v"
+    bad.write_text(text[:flop.start()] + f"{flop.group(1)}SDFHx9_ASAP7_75t_SL{flop.group(3)}" + text[flop.end():])
+    expect("four_state with a flop that has no model", ["scripts/four_state.sh", "--rtl", str(rtl), str(bad)], False,
+           "FOUR STATE FAIL: no kit model for SDFHx9_ASAP7_75t_SL", simulator_env)
 
 
 def random_start(folder):
@@ -122,6 +139,10 @@ def main():
         folder = pathlib.Path(name)
         vt_mix(folder, grade / "3_place_detail.def")
         scan_shift(folder, grade / "3_place_detail.v", grade / "3_place_global.scan.rpt")
+        rtl = ROOT / "build" / "eco" / "src" / "rtl"
+        if not rtl.is_dir():
+            sys.exit(f"grade_bad: {rtl} is missing; make eco-strict-src first")
+        four_state(folder, grade / "3_place_detail.v", rtl)
         random_start(folder)
         if arguments.routed:
             if not (grade / "6_final.def").is_file():

@@ -67,6 +67,11 @@ registers take their clock from the leaves of the tree built with the 45 ps
 bound; the tree's skew over all main-domain flops and SRAM clock pins is
 28.1 ps at SS in sign-off.
 
+Two more draws of the kit's DRC deck ran on the same layout, ``signoff run
+signoff/cunene_fic_1333.toml --only drc --seed 2`` and ``--seed 3``, and both
+passed (3 of 3 items each, 92 windows a draw). The report names no window, so
+how far the three draws overlap is not known.
+
 4 Sign-off excerpt
 ==================
 

@@ -82,6 +82,10 @@ define simulate
 	    poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 $(RTL_FILES) $(MODEL_FILES) $(TB_FILES)
 endef
 
+# The reload sequence cases run one bench copy at a time with this command;
+# the script appends the sources, the bench and the plusargs.
+BENCH_SIMULATOR := poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1
+
 # The scan shift and four-state scripts take the simulator's command line
 # from SIMULATOR: four states, with the cells' timing paths and checks off.
 GATE_SIMULATOR := poppy sim --timescale 1ns/1ps --seed 1 -nospecify

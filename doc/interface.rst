@@ -444,6 +444,21 @@ its held command and its side of both handshakes. A write not yet applied
 is lost. Fills and branch checks go on unaffected, and no main-domain
 register changes, so ``strict`` keeps its value.
 
+The ring node is reset by ``ring_rst_n`` alone, so it goes on forwarding
+and decoding frames through a main reset, and a write frame for this node
+may start while ``rst_n`` is low. What becomes of the write depends only on
+when its frame ends:
+
+* a write whose frame ends more than one ``ring_clk`` cycle before
+  ``rst_n`` rises is dropped, as above,
+* one that ends from then until 6 ``ring_clk`` cycles (60 ns) after
+  ``rst_n`` rises may be dropped or applied, whole either way, because the
+  reset and the write command each cross a synchronizer,
+* one that ends later is applied as at any other time, also when its frame
+  started during the reset. During the table clear this means at once for
+  the key, the window base and the control register, and held until the
+  clear ends for a table write (section 5.5).
+
 When both resets are applied together, both sets of actions take place.
 
 9 Design Values
@@ -519,3 +534,12 @@ unit that meets release 1.1's budgets meets the grade's at 1.333 GHz. Only
 the main clock's period differs: 750 ps in place of 889 ps. At 1.333 GHz a
 line every 4 cycles is 21.3 GB/s of fills, and the table clear after a main
 reset, 256 cycles, lasts 192 ns.
+
+Release 1.2.1 changes no port, register, frame or timing figure of either
+grade. It states in section 8.2 what becomes of a write whose frame starts
+during a main reset, which both grades' RTL did already, because the
+testbench's reload test now starts its key frame there so that the key and
+base writes fit the 192 ns clear (Cunene-FIC Specification, section 11).
+A loader that writes the key and base during the clear at 1.333 GHz must
+likewise end both writes within 192 ns of ``rst_n`` rising, or write them
+after ``clear_done``.

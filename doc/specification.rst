@@ -747,8 +747,10 @@ Run                 Drives
                     bytes of a tag write, a frame in the first cycle after a
                     ring reset
 ``test=reload``     key and base written during the clear and applied at
-                    once, a table write held by the clear and a second one
-                    dropped, a reload with other tags after a main reset
+                    once, the key frame started in the main reset, a table
+                    write held by the clear, a second write and a status
+                    read behind it, a reload with other tags after a main
+                    reset
 ``test=resets``     a main reset in mid-line with valid held high, a ring
                     reset in mid-traffic, both resets at minimum length,
                     access in the first cycle after each, counter reads
@@ -759,6 +761,39 @@ Run                 Drives
 ``test=random``     mixed traffic and ring accesses against the
                     scoreboard, with seeds 1, 2 and 3
 ==================  ==========================================================
+
+The reload test's two openings are timed to fit the table clear at every
+main period that the project builds, 0.750 ns and 0.889 ns. The clear takes
+256 main cycles after ``rst_n`` rises, 192 ns at 0.750 ns and 227.6 ns at
+0.889 ns, and a ring byte takes 10 ns.
+
+* Key and base during the clear. The key frame (11 bytes) is queued as the
+  main reset falls, so it starts while ``rst_n`` is held low for its
+  4 ``ring_clk`` cycles and ends about 88 ns after ``rst_n`` rises, past the
+  60 ns in which Cunene-FIC Interface, section 8.2, leaves the outcome of a
+  write open. The base frame (6 bytes) follows 2 idle cycles later and
+  ends about 168 ns after the rise. Both are applied at once, and when the
+  clear ends the status reads 0x1C, the base reads back and the counters
+  read 0.
+* A table write held by the clear and a second write dropped. The bitmap
+  write starts 2 cycles into the main reset and ends about 89 ns after the
+  rise. The control write that is dropped as pending follows it with one
+  idle cycle and ends about 139 ns after the rise, and the status read that
+  must show bit 5 comes last, decoded about 179 ns after the rise, before
+  the held write is applied at the end of the clear.
+
+Release 1.1's bench queued the key frame only after the main reset had
+risen, so its base write ended about 208 ns after the rise. Its control
+write came behind the status read and ended about 189 ns after the rise,
+less than 6 main cycles before the clear's end at 0.750 ns. Both fit the
+227.6 ns clear at 0.889 ns but not the 192 ns clear at 0.750 ns, where the
+bench stopped on its own sequence checks ("bench sequence: clear over before
+the key and base writes", and, once that was mended, "a write completes as
+a held table write clears"). The bench keeps both checks, so a write that
+ends too late still stops it. The case ``tests/cases/reload_sequence_bad.py``
+(``make reload-bad``) shows this with the writes delayed by 8 ring cycles
+and with each of release 1.1's two sequences, and its copies of the bench
+print the figures above at both periods (Run 019).
 
 A run that prints ``fill_latency`` or ``branch_latency`` measures it
 only on requests without contention. All twelve runs passed in the

@@ -466,6 +466,22 @@ class RingTest(unittest.TestCase):
         self.node.clock(0, 0)
         self.assertEqual(self.model.key, KEY)
 
+    # Interface section 8.2: the node runs through a main reset, so a key
+    # frame started in the reset and ended after it is applied at once in
+    # the table clear, and the base that follows it too
+    def test_frame_started_in_main_reset(self):
+        key_frame = encode_frame(True, 1, 2, 0, KEY)
+        stream = frames_to_stream([key_frame, encode_frame(True, 2, 2, 0, BASE)], gap=2)
+        self.node.run(stream[:5])
+        self.model.main_reset()
+        self.node.run(stream[5:])
+        self.assertEqual(self.node.events, [("write", 1, 0, KEY), ("write", 2, 0, BASE)])
+        self.assertEqual((self.model.key, self.model.base), (KEY, BASE))
+        self.assertEqual(self.model.status(), 0b011000)
+        self.model.finish_clear()
+        self.assertEqual(self.model.status(), 0b011100)
+        self.assertEqual(self.model.counters, [0, 0, 0])
+
     def test_read_substitution(self):
         self.model.apply_write(2, 0, BASE)
         self.model.counters = [0, 0, 0x1234]

@@ -37,7 +37,7 @@ include tools/make.mk
         grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade grade-global-route \
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
-        handoff-bad-grade grade-bad grade-bad-placed picture-grade
+        handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad
 
 all: gds
 
@@ -387,7 +387,7 @@ four-state-grade: $(GRADE)/6_final.v $(STRICT_SRC)/patched
 	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(STRICT_SRC)/rtl $<
 
 random-start-grade: $(STRICT_SRC)/patched
-	BENCH_PERIOD_NS=0.750 RANDOM_START_MISSES=tests/listed_misses_1333.txt SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	BENCH_PERIOD_NS=0.750 SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
 	    scripts/random_start.sh $(STRICT_SRC)/tb/runs.txt $(GRADE)/random_start $(STRICT_RTL) \
 	    $(sort $(wildcard $(STRICT_SRC)/rtl/models/*.sv)) $(STRICT_SRC)/tb/cunene_fic_tb.sv
 
@@ -413,6 +413,17 @@ handoff-bad-grade:
 
 # The grade's changed checks against one bad input each, on its placed
 # layout, and with the SRAM latency floor on its routed layout
+# The reload test's sequence checks against bad inputs, at 0.750 and 0.889 ns,
+# on release 1.0's bench and on the patched copy of release 1.1 and the grade
+reload-bad: $(STRICT_SRC)/patched
+	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" python3 tests/cases/reload_sequence_bad.py $(TB_FILES) $(RTL_FILES) $(MODEL_FILES)
+	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" python3 tests/cases/reload_sequence_bad.py $(STRICT_SRC)/tb/cunene_fic_tb.sv \
+	    $(STRICT_RTL) $(sort $(wildcard $(STRICT_SRC)/rtl/models/*.sv))
+
+# The verdict check of make signoff against bad reports
+verdicts-bad:
+	python3 tests/cases/verdicts_bad.py
+
 grade-bad-placed: $(GRADE)/3_place_detail.def $(STRICT_SRC)/patched
 	GATE_SIMULATOR="$(GATE_SIMULATOR)" RANDOM_START_SIMULATOR="$(RANDOM_START_SIMULATOR)" \
 	    python3 tests/cases/grade_bad.py
@@ -489,7 +500,9 @@ HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 
 # Release 1.0 is rebuilt and signed off, and release 1.1 is made from it by
 # the ECO and signed off with its own configuration. The 1.333 GHz grade of
 # release 1.2 is built afresh from release 1.1's sources and signed off with
-# its own configuration. Each has its own views.
+# its own configuration. Each has its own views. The sign-off command exits 0
+# on OPEN, so the target reads each verdict and fails unless all three are
+# SIGNOFF PASS.
 STRICT_HELD := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
 
 signoff:
@@ -509,12 +522,9 @@ signoff:
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) eco-strict-checks || failed="$$failed eco-strict-checks"; \
 	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/grade || failed="$$failed signoff-grade"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(GRADE_HELD) grade-checks || failed="$$failed grade-checks"; \
+	python3 scripts/signoff_verdicts.py $(SIGNOFF)/full $(SIGNOFF)/strict $(SIGNOFF)/grade || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed"; \
-	for run in full strict grade; do \
-	    grep -q '"verdict": "PASS"' $(SIGNOFF)/$$run/report.json \
-	        || echo "Not signed off: $$run, verdict $$(sed -n 's/.*"verdict": "\([A-Z]*\)".*/\1/p' $(SIGNOFF)/$$run/report.json | head -1) (its open rows are in tb/pending)"; \
-	done
+	echo "Sign-off and project checks passed, and all three configurations are signed off"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -56,10 +56,16 @@ step floorplan_bad python3 tests/cases/floorplan_bad.py
 step equivalence  make equivalence NUM_THREADS="$THREADS"
 step early        signoff_step build/signoff/early --early build/cunene_fic/3_place_detail.def
 
-# The 1.333 GHz grade: the bench at 0.750 ns through its own configuration
-# (its listed misses are rows of tb/pending, so the verdict is OPEN), the
-# flow through placement with its checks, and its early sign-off
-step grade_function  signoff run signoff/cunene_fic_1333.toml --only lock,design,bench --out build/signoff/ci_grade
+# The reload test's sequence checks on bad inputs at both periods, and the
+# verdict check of make signoff on bad reports
+step reload_bad   make reload-bad
+step verdicts_bad make verdicts-bad
+
+# The 1.333 GHz grade: the bench at 0.750 ns with its mutants and coverage
+# through its own configuration, the flow through placement with its
+# checks, and its early sign-off
+step grade_function  signoff run signoff/cunene_fic_1333.toml --only lock,design,bench,mutants,coverage \
+                     --out build/signoff/ci_grade
 step grade_place     make grade-place NUM_THREADS="$THREADS"
 step grade_floorplan make floorplan-check-grade
 step grade_bad       make grade-bad-placed -o build/cunene_fic_1333/3_place_detail.def

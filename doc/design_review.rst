@@ -530,8 +530,47 @@ G5    high      SLVT cells cannot enter the     Every step that reads cells     
                 in stops those checks.          keeps each flop's flavour.      the four-state check)
 ====  ========  ==============================  ==============================  ========================  ========================
 
-The grade also meets a limit that no review case names: the locked bench
-cannot judge its reload test at 0.750 ns (Specification, section 13.8). That
-run is a listed miss in ``tb/pending``, with the coverage and mutant checks
-that depend on it, and the grade's sign-off verdict is therefore OPEN, not
-PASS.
+In release 1.2 the grade also met a limit that no review case named: the
+bench could not judge its reload test at 0.750 ns. Section 7 gives the case
+and its fix in release 1.2.1.
+
+7 The Reload Sequence at 750 ps, Release 1.2.1
+==============================================
+
+Case R1 was found in the grade's first bench run at 0.750 ns (Run 014),
+which stopped on the bench's own sequence check; it kept the grade's
+sign-off OPEN through release 1.2. Case R2 was found once R1's fix was in,
+when the same test went on to its next part. Both are faults of the bench's
+stimulus, not of the design; the RTL and the layouts do not change.
+
+====  ========  ==============================  ==============================  ========================  ========================
+Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
+====  ========  ==============================  ==============================  ========================  ========================
+R1    high      The reload test queues the key  The key frame is queued as the  ``test=enable,reload``    passed (Run 019): key
+                and base writes after the main  main reset falls, so it starts  at 0.750 and 0.889 ns on  and base end 88.3 and
+                reset rises, and its base       in the reset and ends 88 ns     every configuration;      168.3 ps after the rise
+                write ends about 208 ns after   after the rise, past the 60 ns  ``make reload-bad``: the  at 0.750 ns; the delayed
+                the rise, after the 192 ns      in which a write's outcome is   writes delayed by 8       copy and release 1.1's
+                clear at 0.750 ns. The bench    open (Cunene-FIC Interface,     ring cycles, and release  opening stop on "bench
+                stops on "bench sequence:       section 8.2, which now states   1.1's opening at          sequence: clear over
+                clear over before the key and   this); the base follows. The    0.750 ns, must stop on    before the key and base
+                base writes" before it judges   sequence check stays.           the sequence check        writes"; the grade's
+                the design, so the run, the                                                               bench 16 of 16,
+                coverage, the mutants and the                                                             coverage 100% and 100%,
+                gate-level runs of the test                                                               mutants 30 of 30 and
+                stay open on the grade.                                                                   19 of 20
+R2    high      In the part with a table write  The dropped control write is    ``test=enable,reload``    passed (Run 019):
+                held by the clear, the second   queued right behind the held    at both periods;          control write 139.3 ns
+                write, which must be dropped    bitmap write and the status     ``make reload-bad``:      and status read 179.3 ns
+                as pending, comes behind the    read comes last, so both end    release 1.1's order at    after the rise at
+                status read and ends about      well inside the clear; the      0.750 ns must stop on     0.750 ns; release 1.1's
+                189 ns after the rise, less     status read still sees bit 5    "a write completes as a   order stops on that
+                than 6 main cycles before the   set.                            held table write          check
+                clear's end at 0.750 ns. The                                    clears"
+                bench stops on "bench
+                sequence: a write completes as
+                a held table write clears".
+====  ========  ==============================  ==============================  ========================  ========================
+
+The grade's sign-off runs the new bench on the RTL and on both netlists
+(Run 020).

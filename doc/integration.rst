@@ -483,6 +483,12 @@ idle cycle takes 5 ``ring_clk`` cycles, longer than the 4 in which a pending
 write normally clears, so frames sent back to back are not dropped in
 normal operation. Step 6 confirms that none was lost.
 
+Steps 2 and 3 may also be sent during the clear, or started during the main
+reset, since key and base writes are applied at once. A write whose frame
+ends within 60 ns after ``rst_n`` rises may be dropped (Cunene-FIC
+Interface, section 8.2), so the loader reads bits 3 and 4 before step 7,
+and step 1 still comes before step 4.
+
 A refused enable changes nothing and counts a protocol alarm. The loader
 can read the status, correct the key or the base, and write the enable
 again. Once accepted, the enable holds until the next main reset, and the

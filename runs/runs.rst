@@ -38,6 +38,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 016    2026-12-26 11:02  sign-off, 1333  +65.7   0    +8.8     0         0 router, 0 deck        6,568.3   48,249
 017    2026-12-26 11:16  sign-off, 1333  +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 018    2026-12-26 13:57  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
+019    2026-12-26 15:05  bench, all      n/a     n/a  n/a      n/a       n/a                     n/a       n/a
+020    2026-12-26 17:02  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -83,3 +85,13 @@ for byte, and ran the sign-off command and the project's checks on all three;
 ``make handoff-check`` passed; the grade's release run failed on the four
 rows of ``tb/pending`` (``018_release_1_2.rst``). Its row gives the grade's
 figures; those of releases 1.0 and 1.1 are those of Run 013.
+
+Run 019 judged the bench of release 1.2.1, with the reload test timed for
+0.750 ns, on the RTL and on the netlists of Run 018's layouts in all three
+configurations: bench, coverage, mutants and gate-level runs passed, and
+the reload sequence cases failed as they must (``019_reload_sequence.rst``).
+Run 020 is release 1.2.1 from a clean checkout of ``99b7426``: ``make
+signoff`` rebuilt the three layouts byte for byte and gave ``SIGNOFF PASS``
+on all three configurations, ``make handoff-check`` passed, and the release
+runs of all three configurations passed (``020_release_1_2_1.rst``). Its row
+gives the grade's figures.

@@ -25,7 +25,9 @@ enable, they abort. This document gives everything seen at the ports and in
 the registers, so that the block can be verified from it alone.
 
 This document describes release 1.1, which adds strict mode. Release 1.0
-had no strict mode, and its differences are listed in section 12.
+had no strict mode, and its differences are listed in section 12. The metal
+revision of release 1.3 adds the identity read of section 6.4, and section
+14 lists its differences.
 
 2 Ports
 =======
@@ -238,10 +240,17 @@ Group  Name              Payload  Write                                  Read
 3      tag word          16       tag table word at index bits 10:0      zero bytes
 4      bitmap word       8        bitmap word at index bits 10:0         zero bytes
 5      alarm counters    2        dropped, protocol alarm                counter at index (section 6.3)
-6, 7   reserved          --       dropped, protocol alarm                dropped, protocol alarm
+6      identity          2        dropped, protocol alarm                identity and revision (section
+                                                                         6.4), in the metal revision
+7      reserved          --       dropped, protocol alarm                dropped, protocol alarm
 =====  ================  =======  =====================================  ==============================
 
-The index is ignored for groups 0, 1 and 2. Index bits 15:11 are ignored for
+In release 1.1 and on the spare base of release 1.3 (``cunene_fic_spare``),
+group 6 is reserved like group 7: every group 6 frame for this node is
+dropped and counts one protocol alarm, and the placeholder bytes of a group
+6 read leave the node unchanged.
+
+The index is ignored for groups 0, 1, 2 and 6. Index bits 15:11 are ignored for
 groups 3 and 4, and index values above 2 read zero in group 5.
 
 A frame for this node whose length differs from its group's, or whose
@@ -378,6 +387,33 @@ window. Out-of-window aborts in strict mode saturate with the other alarms
 of their counter. Each alarm is counted by the time its verdict is
 presented. When two events of one counter fall in one cycle, both are
 counted.
+
+6.4 Identity (group 6, read)
+----------------------------
+
+In the metal revision of release 1.3 (``cunene_fic_ident``), a group 6 read
+with a payload of 2 bytes returns the identity byte and then the revision
+byte, and counts no alarm. The index is ignored. A group 6 write, a group 6
+read with any other payload length, and every group 7 frame are dropped
+and count one protocol alarm, as in release 1.1. Like any other read, a
+group 6 read whose reserved header bits are not 0 is dropped and counted.
+Both bytes are fixed in the ring domain, so a group 6 read of the right
+length is answered during a main reset and after a ring reset alone. The
+bytes are given in the table below.
+
+=====  =============================================  ========================
+Byte   Field                                          ``cunene_fic_ident``
+=====  =============================================  ========================
+0      identity                                       0xC1
+1      revision: bits 7:4 base layer set, bits 3:0    0x11 (base layer set 1,
+       metal revision                                 metal revision 1)
+=====  =============================================  ========================
+
+The identity byte is 0xC1 in every metal revision, and a later metal
+revision changes the revision byte alone. On the spare base and in release
+1.1 the read is dropped and counts a protocol alarm, and the placeholders
+pass unchanged, so a read with zero placeholders returns 0x00 as the
+identity byte there (Cunene-FIC Integration Notes, section 6).
 
 7 Enable and Key Expansion
 ==========================
@@ -543,3 +579,28 @@ base writes fit the 192 ns clear (Cunene-FIC Specification, section 11).
 A loader that writes the key and base during the clear at 1.333 GHz must
 likewise end both writes within 192 ns of ``rst_n`` rising, or write them
 after ``clear_done``.
+
+14 Release 1.3: Spare Base and Identity Read
+============================================
+
+Release 1.3 holds two layouts of release 1.1 at 1.125 GHz (Cunene-FIC
+Specification, section 14). The spare base (``cunene_fic_spare``) adds
+spare cells to release 1.1's layout and changes nothing at the ports or in
+the registers. The first metal revision (``cunene_fic_ident``) adds the
+identity read of section 6.4 and changes nothing else. Pins, their places
+and order, the port budgets and every other frame, register and cycle
+figure equal release 1.1's. The differences are given in the table below.
+
+=================================  =====================  ======================
+Item                               Release 1.1 and the    Metal revision 1
+                                   spare base             (``cunene_fic_ident``)
+=================================  =====================  ======================
+Group 6 read, payload of 2 bytes   dropped, protocol      identity 0xC1 and
+                                   alarm, placeholders    revision 0x11, no alarm
+                                   pass unchanged
+Group 6 read, any other length     dropped, protocol      the same
+                                   alarm
+Group 6 write, every group 7       dropped, protocol      the same
+frame                              alarm
+=================================  =====================  ======================
+

@@ -121,3 +121,48 @@ define prove_equivalence
 	    || { tail -20 $(EQUIVALENCE_DIR)/run.log; exit 1; }
 	grep -h "Verdict" $(EQUIVALENCE_DIR)/run.log
 endef
+
+# ------------------------------------------------------------------------------
+# Spare base
+# ------------------------------------------------------------------------------
+
+# The spares are placed and their tie nets routed with every other wire held.
+# Where the router finds a spare's pin shut in by held wiring (DRT-0073), the
+# spare's site is blocked and both steps run again.
+SPARE_ROUNDS := 8
+
+define spare_rounds
+	mkdir -p $(LOGS)
+	rm -f $(BUILD)/spare.blocked
+	touch $(BUILD)/spare.blocked
+	for round in $$(seq 1 $(SPARE_ROUNDS)); do \
+	    FLOW_BUILD=$(BUILD) FLOW_THREADS=$(NUM_THREADS) SPARE_BLOCKED=$(abspath $(BUILD))/spare.blocked \
+	    SPARE_RELEASE=$(abspath $(1)) PYTHON_EXE=$(PYTHON_EXE) \
+	    laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(LOGS)/5_3_spare_placed.log flow/spare.tcl > /dev/null 2>&1 \
+	        || { tail -30 $(LOGS)/5_3_spare_placed.log; exit 1; }; \
+	    HELD_ROUTE_DEF=$(BUILD)/5_3_spare_placed.def HELD_ROUTE_SCRATCH=$(BUILD)/5_3_spare_scratch.def \
+	    HELD_ROUTE_NETS='spare_*' FLOW_THREADS=$(NUM_THREADS) \
+	    laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(LOGS)/5_3_spare_route.log flow/held_route.tcl > /dev/null 2>&1 \
+	        && break; \
+	    test $$round -lt $(SPARE_ROUNDS) || { echo "spare: tie nets still fail after $(SPARE_ROUNDS) rounds"; exit 1; }; \
+	    if grep -q "DRT-0073" $(LOGS)/5_3_spare_route.log; then \
+	        python3 scripts/drc_cells.py --drc /dev/null --sites $(BUILD)/spare_sites.txt --blocked $(BUILD)/spare.blocked \
+	            --cells $$(grep -o "No access point for [^/ ]*" $(LOGS)/5_3_spare_route.log | sed "s/.* //" | sort -u) || exit 1; \
+	    elif grep -q "held route: .* routing violations" $(LOGS)/5_3_spare_route.log; then \
+	        python3 scripts/drc_cells.py --drc $(BUILD)/5_3_spare_scratch.def.drc.rpt --sites $(BUILD)/spare_sites.txt \
+	            --blocked $(BUILD)/spare.blocked || exit 1; \
+	    else \
+	        tail -30 $(LOGS)/5_3_spare_route.log; exit 1; \
+	    fi; \
+	    echo "spare: round $$round, $$(wc -l < $(BUILD)/spare.blocked) sites blocked"; \
+	done
+	grep "spare:" $(LOGS)/5_3_spare_placed.log | tail -1
+	grep "held route:" $(LOGS)/5_3_spare_route.log
+endef
+
+# $(call read_layout,DEF,ODB)
+define read_layout
+	READ_LAYOUT_DEF=$(1) READ_LAYOUT_DB=$(2) \
+	laypnr -exit -no_init -no_splash -threads $(NUM_THREADS) -log $(LOGS)/$(notdir $(basename $(2)))_read.log flow/read_layout.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(LOGS)/$(notdir $(basename $(2)))_read.log; exit 1; }
+endef

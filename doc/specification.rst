@@ -1154,3 +1154,191 @@ final netlists, and the coverage and mutant checks run on the grade's
 configuration as on release 1.1's. The random start of the grade runs the
 twelve runs from three drawn power-up states at 0.750 ns with no listed
 miss.
+
+14 Release 1.3: Spare Base and Identity Read
+============================================
+
+14.1 Product
+------------
+
+Release 1.1 holds no spare cells, so any later fix to it would need a new
+base layer set. Release 1.3 gives release 1.1 a spare-cell base and makes
+the first metal-only change on it, a read of the block's identity and
+revision over the ring (Cunene-FIC Interface, section 6.4). Releases 1.0,
+1.1 and the 1.333 GHz grade stay as they are and keep building byte for
+byte. The grade gets no spares in this release. The two new configurations
+are given in the table below.
+
+=====================  ===============================  ===============================
+Configuration          Layout                           Built from
+=====================  ===============================  ===============================
+``cunene_fic_spare``   release 1.1 with spare cells     ECO on release 1.1's routed
+                                                        database
+``cunene_fic_ident``   first metal revision, with the   metal-only ECO on the spare
+                       identity read                    base's routed database
+=====================  ===============================  ===============================
+
+Both are signed off with release 1.1's locked limits, in modes ``func`` and
+``shift``, and keep release 1.1's outline, pins, pin order and ports, so the
+chip floorplan does not change.
+
+14.2 Spare plan
+---------------
+
+The spares stand in groups, each of the same mix, so that a later change in
+any unit finds every type nearby. The mix of one group is given in the
+table below. Every spare is an LVT cell of a drive that the logic around
+it uses.
+
+==================  =====  ===================================================
+Cell                Count  Inputs tied to
+==================  =====  ===================================================
+``INVx1``           2      TIELO
+``INVx2``           2      TIELO
+``BUFx2``           1      TIELO
+``BUFx4``           1      TIELO
+``NAND2x1``         3      TIEHI
+``NOR2x1``          3      TIELO
+``AOI22x1``         2      TIELO
+``OAI22x1``         2      TIELO
+``XOR2x1``          1      TIELO
+``XNOR2x1``         1      TIELO
+``SDFHx1``          1      TIELO (D, SI, SE and CLK)
+``TIEHIx1``         1      --
+``TIELOx1``         1      --
+==================  =====  ===================================================
+
+Every input is tied to its group's tie cells by a routed wire on M2 to M4,
+every output is left open, and every cell is named ``spare_gNN_TYPE_K``
+(tie cells ``spare_gNN_tiehi`` and ``spare_gNN_tielo``) and set
+dont_touch. Each output is therefore at a defined level.
+
+The groups stand at a regular pitch of 42 um over the area that the logic
+occupies, the macro channels included, which leaves no logic cell more than
+about 30 um from a group. The ring node, the crossing, the configuration
+registers and the verdict tracker get twice that density, because late
+changes fall there most often: each cluster of their registers gets its own
+grid at a pitch of 29.7 um (42 um divided by the square root of 2). A grid
+point that would fall in a macro moves to the middle of the nearest
+channel. Where a logic cell is still beyond 27 um of a group centre (the
+die's edges beside the control grid), one group is added at the middle of
+the cells out of reach. This gives 38 groups: 22 on the grid, 11 over the
+control logic and 5 for reach. Pitch, mix and these rules were fixed before
+the identity change was mapped, and the base is not tuned to it.
+
+=====================================  ==========================================
+Figure (spare report, Run 021)          Value
+=====================================  ==========================================
+Groups                                 38
+Spares, tie cells not counted          722 (1.54% of 46,800 placed logic cells)
+Tie cells                              76
+Largest distance, logic cell to the    27.8 um (limit 30 um)
+nearest spare of each type
+Largest distance, control register to  19.1 um (limit 21 um)
+the nearest spare of each type
+=====================================  ==========================================
+
+The plan counts logic cells as placed, hold and tree buffers included, so
+1% is 468 cells and the minimum count is the larger of 400 and that.
+
+The spare flops' clock pins are tied low, not put on a leaf net of the
+tree. Release 1.1 meets hold at FF by 3.4 ps and tolerates only 10 ps of
+bitmap SRAM clock latency, and a sink added to a leaf net moves the leaf's
+arrival, so a tied clock keeps the tree, its sinks and its report exactly
+as released. A later change that uses a spare flop moves its clock pin from
+the tie to a nearby leaf net on M2 to M4, chosen by its hold margin at FF and
+never a port register's leaf or a bank gate output, and that change is timed
+with it. The spare flops are on no scan chain, and the scan chains of
+release 1.1 stay as they are.
+
+14.3 Spare base implementation
+------------------------------
+
+The base is a scripted stage on release 1.1's final database
+(``flow/spare.tcl``). The fill is taken out and every released cell locked.
+The group places come from ``scripts/spare_plan.py``, which also blocks
+every free site round a group under released wiring on M1 or M2, because a
+spare there would find its pins shut in by wiring that the change must not
+touch. The legalizer then places each group in the free sites round its
+place, inside the ring region where a group lies in it. The tie nets are
+routed in a scratch session opened from the DEF (``flow/held_route.tcl``),
+in which every other net is made special, its wiring copied shape for shape
+into special wires, so that the router can neither rip up nor move it. Only
+the tie nets are routed, on M2 to M4, and their wiring is spliced into the
+placed DEF (``scripts/splice_routes.py``). Released fillers come back where
+no spare stands, with their names, and the finish stage fills the rest and
+writes the GDS. Where the router still finds a pin shut in, or a violation
+at a spare, that spare's site is blocked and the stage runs again, up to
+eight rounds; the base of Run 021 routed in the first.
+
+14.4 Metal-only rules
+---------------------
+
+A metal revision of the spare base may change V1, M2, V2, M3, V3 and M4
+only. Every cell, fill included, keeps its master and place, and M1 and V4
+up to the top layer stay as they are. A changed net is cut only at its
+segments on M2 to M4 near the pins that change, so its wiring on other
+layers stays, and only the new or changed nets are routed, in a scratch
+session with every other net held. A revision uses spare cells by type and
+distance, and changes no cell's master.
+
+The identity change lies in the ring domain alone: frame decode, the length
+check, the read word and the replace condition of the ring node. The
+identity byte (0xC1) is fixed, so its bits come straight from the group 6
+select. Each of the 8 revision bits enters the read word through its own
+gate input on a spare tie, over a wire that can be moved to the other tie
+on M2 to M4 alone, so a later metal revision sets any revision bit with no
+new cell. Synthesis would fold these constants away, so the change is a
+netlist delta in the spare types, proved by the equivalence checks against
+the synthesized RTL of release 1.3. The RTL takes the revision as the
+parameter ``REVISION`` of ``cunene_fic``, and the delta takes the same
+value. Bits 7:4 of the revision count base layer sets (1 for the spare
+base) and bits 3:0 metal revisions (1 for the first).
+
+14.5 Targets
+------------
+
+The targets of release 1.3 are given in the table below. Each figure not
+named is that of release 1.1.
+
+=========================  ==================================  ==================================
+Target                     ``cunene_fic_spare``                ``cunene_fic_ident``
+=========================  ==================================  ==================================
+Sign-off                   SIGNOFF PASS, release run PASS      the same
+Frozen against             release 1.1's final layout          the spare base's final layout
+Kept                       outline, pins, pin order, ports,    base layers (every cell, fill
+                           clock tree, every released cell     included), outline, pins, pin
+                           in its place with its master        order, ports, clock tree
+Cells added, removed,      spares and tie cells added, no      none
+moved, resized             hold buffer, none removed, moved
+                           or resized
+Layers changed             routing near the tie wires          V1 to M4 only
+Timing, power, IR          within the record's bounds of       main-domain figures within 2 ps
+                           release 1.1, hold at FF met in      of the spare base's, ring domain
+                           both modes                          met
+Clock report at SS         insertion and skew within 2 ps of   equal to the spare base's
+                           265.1 and 57.1 ps, under 350 and
+                           80 ps
+SRAM clock latency         at least 14 ps tag and 10 ps        the same
+tolerated                  bitmap
+Function                   release 1.1's bench, unchanged      release 1.1's bench with the
+                                                               identity tests; equivalence with
+                                                               the synthesized RTL of release 1.3
+Own checks                 every check of release 1.1          the same
+=========================  ==================================  ==================================
+
+14.6 Verification
+-----------------
+
+The identity patch (``eco/ident.patch``, applied after ``eco/strict.patch``)
+changes the ring node's RTL, the reference model and its tests, and the
+testbench. The bench's ``ident`` test runs in the line
+``test=ring,ident``, after the ring test and a main reset, so the bench
+keeps twelve runs. It reads group 6 with zero, all-ones and random
+placeholders and indices, sends every wrong payload length up to over-long
+frames, group 6 writes of every length, group 7 reads and writes and frames
+with reserved bits set, reads during a main reset and after a ring reset
+alone, and checks the protocol alarm counter after each. It takes the
+expected revision from the design's parameter. On release 1.1's RTL it
+stops at the first identity read ("identity read at index 0000 with
+placeholders 0000 gives 0000, expected 11c1").

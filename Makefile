@@ -37,7 +37,10 @@ include tools/make.mk
         grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade grade-global-route \
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
-        handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad
+        handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad \
+        ident-src ident-synth spare spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
+        scan-shift-spare four-state-spare random-start-spare sram-latency-spare handoff-spare handoff-check-spare \
+        picture-spare signoff-spare spare-checks
 
 all: gds
 
@@ -443,6 +446,142 @@ grade-checks: $(GRADE)/6_final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "Grade checks failed:$$failed"; exit 1; fi; \
 	echo "Grade checks passed"
+
+# ------------------------------------------------------------------------------
+# Release 1.3: spare base and metal revision
+# ------------------------------------------------------------------------------
+
+# The identity patch applies to release 1.1's patched sources, in a copy of
+# its own. Its synthesis is the reference of the metal revision; the layouts
+# themselves are ECOs on release 1.1's routed database.
+SPARE          := build/spare
+SPARE_HANDOFF  := build/handoff_spare
+
+SPARE_STAMPS   := $(SPARE)/stamps
+SPARE_SCRIPTS  := flow/spare.tcl flow/held_route.tcl flow/read_layout.tcl scripts/spare_plan.py scripts/splice_routes.py
+
+# The spare base starts from release 1.1's final layout. The spares' tie nets
+# are routed in a scratch session with every other wire held, and spliced in.
+$(SPARE_STAMPS)/spare.sha: $(STRICT)/6_final.odb $(STRICT)/6_final.def FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $(STRICT)/6_final.odb $(STRICT)/6_final.def $(SPARE_SCRIPTS) tools/make.mk
+
+$(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt &: private BUILD := $(SPARE)
+$(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt &: private LOGS := $(SPARE)/logs
+$(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt &: $(SPARE_STAMPS)/spare.sha
+	$(call spare_rounds,$(STRICT))
+	python3 scripts/splice_routes.py --layout $(SPARE)/5_3_spare_placed.def --routed $(SPARE)/5_3_spare_scratch.def \
+	    --nets 'spare_*' --out $(SPARE)/5_3_spare.def
+	$(call read_layout,$(SPARE)/5_3_spare.def,$(SPARE)/5_3_spare.odb)
+
+$(SPARE_STAMPS)/final.sha: $(SPARE)/5_3_spare.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(SPARE)/6_final.odb $(SPARE)/6_final.def $(SPARE)/6_final.v $(SPARE)/6_final.gds &: private BUILD := $(SPARE)
+$(SPARE)/6_final.odb $(SPARE)/6_final.def $(SPARE)/6_final.v $(SPARE)/6_final.gds &: private LOGS := $(SPARE)/logs
+$(SPARE)/6_final.odb $(SPARE)/6_final.def $(SPARE)/6_final.v $(SPARE)/6_final.gds &: $(SPARE_STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=5_3_spare $(FINAL_VARIABLES))
+
+spare: $(SPARE)/6_final.gds
+
+# Project checks of the spare base, with release 1.1's chain table and RTL,
+# and its own sign-off run
+SPARE_CONFIG := signoff/$(DESIGN)_spare.toml
+SPARE_HELD   := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds spare_cells.rpt,-o $(SPARE)/$(file))
+SPARE_CHECKS := clock-report-spare vt-mix-spare floorplan-check-spare scan-shift-spare four-state-spare \
+                random-start-spare sram-latency-spare spare-report
+SPARE_REPORT := $(SPARE_HANDOFF)/spare/$(DESIGN)_spare_report.txt
+SRAM_FLOOR   := fakeram_256x128 14 fakeram_256x64 10
+SPARE_HANDOFF_SETTINGS = HANDOFF=$(SPARE_HANDOFF) HANDOFF_SOURCE=$(SPARE) HANDOFF_REFERENCE=$(SIGNOFF)/spare \
+                         SRAM_LATENCY_FLOOR="$(SRAM_FLOOR)"
+
+# The spare report is a hand-off view, and it fails when a group is short of
+# its mix, the count is short or a cell lies too far from a spare
+$(SPARE_REPORT): $(SPARE)/6_final.def scripts/spare_report.py
+	mkdir -p $(@D)
+	python3 scripts/spare_report.py $< --report $@
+
+spare-report: $(SPARE_REPORT)
+
+clock-report-spare: private BUILD := $(SPARE)
+clock-report-spare: $(SPARE)/6_final.def
+	$(call clock_report,$<)
+
+vt-mix-spare: $(SPARE)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+floorplan-check-spare: $(BUILD)/2_floorplan.def $(SPARE)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(SPARE)/6_final.def
+
+scan-shift-spare: $(SPARE)/6_final.v $(STRICT)/5_2_strict.scan.rpt
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $^
+
+four-state-spare: $(SPARE)/6_final.v $(STRICT_SRC)/patched
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(STRICT_SRC)/rtl $<
+
+random-start-spare: $(STRICT_SRC)/patched
+	SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	    scripts/random_start.sh $(STRICT_SRC)/tb/runs.txt $(SPARE)/random_start $(STRICT_RTL) \
+	    $(sort $(wildcard $(STRICT_SRC)/rtl/models/*.sv)) $(STRICT_SRC)/tb/cunene_fic_tb.sv
+
+sram-latency-spare: $(SPARE)/6_final.def
+	$(MAKE) --no-print-directory $(SPARE_HELD) sram-latency $(SPARE_HANDOFF_SETTINGS)
+
+handoff-spare: $(SPARE)/6_final.gds
+	$(MAKE) --no-print-directory $(SPARE_HELD) handoff $(SPARE_REPORT) $(SPARE_HANDOFF_SETTINGS)
+
+handoff-check-spare:
+	$(MAKE) --no-print-directory $(SPARE_HELD) handoff-check-views $(SPARE_HANDOFF_SETTINGS)
+
+picture-spare: private LOGS := $(SPARE)/logs
+picture-spare: $(SPARE)/6_final.def
+	PICTURE_SPARES=1 $(call draw_picture,$<,doc/layout_spare.png,800)
+
+signoff-spare: $(SPARE)/6_final.gds
+	signoff run $(SPARE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/spare
+
+spare-checks: $(SPARE)/6_final.gds
+	@failed=""; \
+	for check in $(SPARE_CHECKS); do \
+	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Spare base checks failed:$$failed"; exit 1; fi; \
+	echo "Spare base checks passed"
+
+# The revision byte of the metal revision. Another value, for the rehearsal
+# of a later metal revision, builds in a folder of its own.
+IDENT_REVISION ?= 11
+IDENT          := build/ident$(if $(filter 11,$(IDENT_REVISION)),,_r$(IDENT_REVISION))
+IDENT_HANDOFF  := build/handoff_ident
+IDENT_SRC      := $(IDENT)/src
+IDENT_STAMPS   := $(IDENT)/stamps
+IDENT_PATCH    := eco/ident.patch
+IDENT_RTL       = $(sort $(shell ls $(IDENT_SRC)/rtl/*.sv))
+
+$(IDENT_STAMPS)/src.sha: FORCE
+	@$(STAMP) $@ --text "REVISION=$(IDENT_REVISION)" $(STRICT_PATCH) $(IDENT_PATCH) $(STRICT_SOURCES)
+
+$(IDENT_SRC)/patched: $(IDENT_STAMPS)/src.sha
+	rm -rf $(IDENT_SRC)
+	mkdir -p $(IDENT_SRC)
+	cp -r rtl model tb tests $(IDENT_SRC)
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(IDENT_SRC) -i $(abspath $(STRICT_PATCH))
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(IDENT_SRC) -i $(abspath $(IDENT_PATCH))
+	sed -i "s/REVISION = 8'h11/REVISION = 8'h$(IDENT_REVISION)/" $(IDENT_SRC)/rtl/cunene_fic.sv $(IDENT_SRC)/rtl/fic_ring_node.sv
+	grep -q "REVISION = 8'h$(IDENT_REVISION)" $(IDENT_SRC)/rtl/cunene_fic.sv
+	sha256sum $(STRICT_PATCH) $(IDENT_PATCH) > $@
+
+$(IDENT_STAMPS)/synth.sha: $(IDENT_SRC)/patched FORCE
+	@$(STAMP) $@ --text "LANES=$(LANES)" --text "$(SYNTHESIS_VERSION)" \
+	    $(IDENT_RTL) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/make.mk
+
+$(IDENT)/1_synth.v: private BUILD := $(IDENT)
+$(IDENT)/1_synth.v: private LOGS := $(IDENT)/logs
+$(IDENT)/1_synth.v: private RTL_FILES = $(IDENT_RTL)
+$(IDENT)/1_synth.v: $(IDENT_STAMPS)/synth.sha
+	$(call synthesize,$(FUNC_SDC))
+
+ident-src:   $(IDENT_SRC)/patched
+ident-synth: $(IDENT)/1_synth.v
 
 # ------------------------------------------------------------------------------
 # Equivalence

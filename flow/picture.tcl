@@ -44,6 +44,14 @@ proc draw_picture {png_file} {
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+
+    # Spare groups stand out over the placement, with the wiring hidden
+    if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES) ne ""} {
+        gui::set_display_controls "Layers/*" visible false
+        gui::set_display_controls "Layers/M1" visible true
+        gui::set_display_controls "Nets/*" visible false
+        select -type Inst -name spare_* -highlight 0
+    }
     if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} {
         save_image -width $::env(PICTURE_WIDTH) $png_file
     } else {

@@ -502,9 +502,12 @@ $(SPARE_REPORT): $(SPARE)/6_final.def scripts/spare_report.py
 
 spare-report: $(SPARE_REPORT)
 
+# The tree of release 1.1 at SS (Run 013), to 2 ps
+SPARE_CLOCK_MATCH := SS 265.1 57.1 2.0
+
 clock-report-spare: private BUILD := $(SPARE)
 clock-report-spare: $(SPARE)/6_final.def
-	$(call clock_report,$<)
+	CLOCK_REPORT_MATCH="$(SPARE_CLOCK_MATCH)" $(call clock_report,$<)
 
 vt-mix-spare: $(SPARE)/6_final.def
 	python3 scripts/vt_mix.py $<
@@ -566,7 +569,8 @@ $(IDENT_SRC)/patched: $(IDENT_STAMPS)/src.sha
 	cp -r rtl model tb tests $(IDENT_SRC)
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(IDENT_SRC) -i $(abspath $(STRICT_PATCH))
 	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(IDENT_SRC) -i $(abspath $(IDENT_PATCH))
-	sed -i "s/REVISION = 8'h11/REVISION = 8'h$(IDENT_REVISION)/" $(IDENT_SRC)/rtl/cunene_fic.sv $(IDENT_SRC)/rtl/fic_ring_node.sv
+	sed -i "s/REVISION = 8'h11/REVISION = 8'h$(IDENT_REVISION)/" $(IDENT_SRC)/rtl/cunene_fic.sv $(IDENT_SRC)/rtl/fic_ring_node.sv \
+	    $(IDENT_SRC)/tb/cunene_fic_tb.sv
 	grep -q "REVISION = 8'h$(IDENT_REVISION)" $(IDENT_SRC)/rtl/cunene_fic.sv
 	sha256sum $(STRICT_PATCH) $(IDENT_PATCH) > $@
 

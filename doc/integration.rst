@@ -516,6 +516,26 @@ and a new load. A release 1.0 block takes 0x03 as a plain enable and reads
 status bit 6 as 0, so a loader that writes 0x03 can tell at step 8 whether
 strict mode was taken.
 
+The loader can tell the block's revisions apart by one group 6 read with
+zero placeholders (Cunene-FIC Interface, section 6.4), best before step 7
+so that its alarm, if any, is seen at step 6. The outcomes are given in the
+table below.
+
+=================================  ================  ==================  ===============
+Block                              Identity byte     Revision byte       ``proto_alarms``
+=================================  ================  ==================  ===============
+Release 1.1 or the spare base      0x00 (the         0x00 (the           one more
+                                   placeholder)      placeholder)
+Metal revision 1                   0xC1              0x11                unchanged
+Later metal revisions              0xC1              0x1N, N the metal   unchanged
+                                                     revision
+=================================  ================  ==================  ===============
+
+The block's answer never depends on the main domain, so the read may come
+at any time after the ring reset, also during step 1. A loader that reads
+the identity before step 6 expects ``proto_alarms`` at 1 on release 1.1 and
+on the spare base, and at 0 on a metal revision.
+
 With one idle cycle between frames, the tables take 2,048 x 20 +
 2,048 x 12 = 65,536 ``ring_clk`` cycles, about 0.66 ms at 100 MHz. The four
 checkers share one ring, so loading all four takes about 2.6 ms. Both

@@ -377,7 +377,7 @@ index 44a4cf9..001dfa2 100644
  
    always_ff @(posedge ring_clk) begin
 diff --git a/tb/cunene_fic_tb.sv b/tb/cunene_fic_tb.sv
-index 85d3b30..c6d96c9 100644
+index 85d3b30..3c5358e 100644
 --- a/tb/cunene_fic_tb.sv
 +++ b/tb/cunene_fic_tb.sv
 @@ -32,6 +32,10 @@ module cunene_fic_tb;
@@ -391,17 +391,19 @@ index 85d3b30..c6d96c9 100644
  
    // ==========================================================================
    // Ports and design
-@@ -344,6 +348,9 @@ module cunene_fic_tb;
+@@ -344,6 +348,11 @@ module cunene_fic_tb;
    int            barrier_alarms    = 0;
    longint        status_decode_ps  = 0;
  
-+  // Revision byte of the identity read, from the design's parameter
++  // Revision byte of the identity read: the design's parameter REVISION as
++  // built, or +revision=HH
++  localparam logic [7:0] REVISION = 8'h11;
 +  logic [7:0] design_revision;
 +
    // Lines whose tags the tests loaded
    logic [511:0] good_data [int];
  
-@@ -476,6 +483,17 @@ module cunene_fic_tb;
+@@ -476,6 +485,17 @@ module cunene_fic_tb;
        endcase
      endfunction
  
@@ -419,7 +421,7 @@ index 85d3b30..c6d96c9 100644
      static function automatic logic [33:0] window_line(input logic [21:0] base, input int index);
        return {base, index[11:0]};
      endfunction
-@@ -1292,8 +1310,8 @@ module cunene_fic_tb;
+@@ -1292,8 +1312,8 @@ module cunene_fic_tb;
        if (!frame_for_me) return;
        is_read = !frame_header[7];
        group   = frame_header[6:4];
@@ -430,7 +432,7 @@ index 85d3b30..c6d96c9 100644
        ok      = well && frame_pos == 3 + plen;
  
        if (is_read) begin
-@@ -1318,7 +1336,6 @@ module cunene_fic_tb;
+@@ -1318,7 +1338,6 @@ module cunene_fic_tb;
  
      static function automatic void node_process(input bit check, input bit maybe);
        ring_item_t p;
@@ -438,7 +440,7 @@ index 85d3b30..c6d96c9 100644
        bit         well;
        p = ring_prev;
  
-@@ -1348,14 +1365,13 @@ module cunene_fic_tb;
+@@ -1348,14 +1367,13 @@ module cunene_fic_tb;
            frame_index[15:8] = p.data;
            frame_decode_ps   = now_ps();
          end
@@ -455,7 +457,7 @@ index 85d3b30..c6d96c9 100644
          end else if (check) begin
            if (ring_out_valid !== 1'b1 || ring_out !== p.data)
              fail($sformatf("ring byte %h (valid %b) forwarded as %h (valid %b)", p.data, p.valid, ring_out,
-@@ -1463,9 +1479,14 @@ module cunene_fic_tb;
+@@ -1463,9 +1481,14 @@ module cunene_fic_tb;
      endtask
  
      static task automatic ring_read(input int group, input int index, output read_result_t res);
@@ -471,7 +473,7 @@ index 85d3b30..c6d96c9 100644
        frame = ring_push(1);
        guard = 0;
        while (!read_results.exists(frame) && guard < READ_TIMEOUT_CYCLES) begin
-@@ -1511,7 +1532,7 @@ module cunene_fic_tb;
+@@ -1511,7 +1534,7 @@ module cunene_fic_tb;
      endtask
  
      // A dropped one-byte frame whose count, once read back, proves the snapshot fresh
@@ -480,7 +482,7 @@ index 85d3b30..c6d96c9 100644
        int     value;
        longint decode_ps;
        longint limit;
-@@ -1524,7 +1545,8 @@ module cunene_fic_tb;
+@@ -1524,7 +1547,8 @@ module cunene_fic_tb;
          read_counter(PROTO_ALARMS, value, decode_ps);
        end while (value != counter_value[PROTO_ALARMS] && now_ps() < limit);
        if (value != counter_value[PROTO_ALARMS])
@@ -490,7 +492,7 @@ index 85d3b30..c6d96c9 100644
      endtask
  
      static task automatic expect_status(input logic [7:0] expected, input logic [7:0] mask);
-@@ -1737,6 +1759,7 @@ module cunene_fic_tb;
+@@ -1737,6 +1761,7 @@ module cunene_fic_tb;
          "counters": return 200000;
          "strict":   return 150000;
          "cdc":      return 120000;
@@ -498,7 +500,7 @@ index 85d3b30..c6d96c9 100644
          default:    return 80000;
        endcase
      endfunction
-@@ -1755,6 +1778,7 @@ module cunene_fic_tb;
+@@ -1755,6 +1780,7 @@ module cunene_fic_tb;
          "cdc":             test_cdc();
          "random":          test_random();
          "strict":          test_strict();
@@ -506,7 +508,7 @@ index 85d3b30..c6d96c9 100644
          default:           fail({"unknown test ", name});
        endcase
      endtask
-@@ -3306,6 +3330,208 @@ module cunene_fic_tb;
+@@ -3306,6 +3332,208 @@ module cunene_fic_tb;
        check_counters();
      endtask
  
@@ -715,15 +717,16 @@ index 85d3b30..c6d96c9 100644
    endclass
  
    // ==========================================================================
-@@ -3351,6 +3577,7 @@ module cunene_fic_tb;
+@@ -3351,6 +3579,8 @@ module cunene_fic_tb;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      bench::split_tests(test_name, test_names);
-+    design_revision = dut.REVISION;
++    design_revision = REVISION;
++    void'($value$plusargs("revision=%h", design_revision));
      case (test_names[0])
        "workload":        node_id = 1;
        "integrity":       node_id = 2;
-@@ -3363,6 +3590,7 @@ module cunene_fic_tb;
+@@ -3363,6 +3593,7 @@ module cunene_fic_tb;
        "cdc":             node_id = 1;
        "strict":          node_id = 2;
        "strict_workload": node_id = 3;

@@ -17,6 +17,12 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(READ_LAYOUT_DEF)
 
+# The supply rules of the power grid, which the DEF does not hold, for the
+# fill that the finish stage adds
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 # Spares and their tie nets keep their dont_touch through the DEF
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }

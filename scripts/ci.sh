@@ -58,6 +58,9 @@ step early        signoff_step build/signoff/early --early build/cunene_fic/3_pl
 
 # The reload test's sequence checks on bad inputs at both periods, and the
 # verdict check of make signoff on bad reports
+step ident_model    bash -c "make ident-src && python3 -m unittest discover -s build/ident/src/model -p 'test_*.py'"
+step ident_function signoff run signoff/cunene_fic_ident.toml --only lock,design,bench,mutants,coverage \
+                    --out build/signoff/ci_ident
 step reload_bad   make reload-bad
 step verdicts_bad make verdicts-bad
 

@@ -198,6 +198,26 @@ foreach result $results {
     if {[dict get $result sram_count] == 0} { lappend failures "no SRAM clock pin found at $corner" }
 }
 if {$slew_corner ni $corners} { lappend failures "SRAM slew corner $slew_corner was not measured" }
+
+# An ECO layout is held to the tree of the layout that it starts from
+set match [setting CLOCK_REPORT_MATCH ""]
+if {$match ne ""} {
+    lassign $match match_corner match_latency match_skew tolerance
+    set found [lsearch -inline -index 1 $results $match_corner]
+    if {$found eq ""} {
+        lappend failures "corner $match_corner of the match was not measured"
+    } else {
+        foreach {figure reference} [list latency $match_latency skew $match_skew] {
+            set value [dict get $found $figure]
+            if {abs($value - $reference) > $tolerance} {
+                lappend failures [format "%s %.1f ps at %s differs from %.1f ps by more than %s ps" \
+                    $figure $value $match_corner $reference $tolerance]
+            }
+        }
+        puts [format "Match at %s: latency %.1f ps against %.1f, skew %.1f ps against %.1f, within %s ps" \
+            $match_corner [dict get $found latency] $match_latency [dict get $found skew] $match_skew $tolerance]
+    }
+}
 if {[llength $results]} {
     set first [lindex $results 0]
     if {[dict get $first hold_count] == 0} {

@@ -45,10 +45,12 @@ model = ["build/eco/src/rtl/models/fakeram_256x64.sv"]
 # tie cells and the fillers on whose sites they stand are listed by the
 # stage in build/spare/spare_cells.rpt, and the frozen check counts none of
 # them under placement. The spare flops' clock pins are tied, so the tree
-# keeps its sinks.
+# keeps its buffers, nets and sinks; the clock-tree item still counts each
+# spare flop as an added register, and they are listed under except.
 [frozen]
 start  = "build/eco/6_final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
+except = ["spare_g*_sdf_0"]  # spare flops, counted by the clock-tree item although their clock pins are tied
 reason = "the spare base is an ECO on the routed layout of release 1.1: only spares, their tie cells and tie wires, and the fill under them may differ"
 
 # The abstract and timing models of the spare base, and its spare report

@@ -38,7 +38,7 @@ include tools/make.mk
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
         handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad \
-        ident-src ident-synth spare spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
+        ident-src ident-synth ident-delta ident-delta-bad spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
         scan-shift-spare four-state-spare random-start-spare sram-latency-spare handoff-spare handoff-check-spare \
         picture-spare signoff-spare spare-checks
 
@@ -529,6 +529,14 @@ random-start-spare: $(STRICT_SRC)/patched
 sram-latency-spare: $(SPARE)/6_final.def
 	$(MAKE) --no-print-directory $(SPARE_HELD) sram-latency $(SPARE_HANDOFF_SETTINGS)
 
+# The scan checks against a spare flop whose scan enable is not tied
+spare-flops-bad: $(SPARE)/6_final.def $(SPARE)/6_final.v $(BUILD)/2_floorplan.def $(STRICT)/5_2_strict.scan.rpt
+	GATE_SIMULATOR="$(GATE_SIMULATOR)" python3 tests/cases/spare_flops_bad.py
+
+# The spare report against bad inputs, made from release 1.1's final DEF
+spare-report-bad: $(STRICT)/6_final.def
+	python3 tests/cases/spare_report_bad.py $(STRICT)/6_final.def --out $(SPARE)/report_bad
+
 handoff-spare: $(SPARE)/6_final.gds
 	$(MAKE) --no-print-directory $(SPARE_HELD) handoff $(SPARE_REPORT) $(SPARE_HANDOFF_SETTINGS)
 
@@ -583,6 +591,22 @@ $(IDENT)/1_synth.v: private LOGS := $(IDENT)/logs
 $(IDENT)/1_synth.v: private RTL_FILES = $(IDENT_RTL)
 $(IDENT)/1_synth.v: $(IDENT_STAMPS)/synth.sha
 	$(call synthesize,$(FUNC_SDC))
+
+# The netlist delta of the metal revision in spare types, placed on spare
+# instances of the spare base and proved against the revision's synthesis
+IDENT_PLAN := $(IDENT)/ident.plan
+
+$(IDENT_PLAN): $(IDENT)/1_synth.v $(SPARE)/6_final.v $(SPARE)/6_final.def $(SPARE)/spare_cells.rpt eco/ident.delta \
+               scripts/ident_delta.py scripts/eco_cones.py
+	python3 scripts/ident_delta.py --revision $(IDENT_REVISION) --reference $(IDENT)/1_synth.v \
+	    --plan $@ --netlist $(IDENT)/ident_delta.v
+
+ident-delta: $(IDENT_PLAN)
+
+# The delta's proof against bad deltas, at both revisions
+ident-delta-bad: $(IDENT)/1_synth.v $(SPARE)/6_final.v
+	$(MAKE) --no-print-directory ident-synth IDENT_REVISION=12
+	python3 tests/cases/ident_delta_bad.py --reference-12 build/ident_r12/1_synth.v
 
 ident-src:   $(IDENT_SRC)/patched
 ident-synth: $(IDENT)/1_synth.v
@@ -656,6 +680,8 @@ signoff:
 	$(MAKE) handoff HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT)
 	$(MAKE) grade
 	$(MAKE) handoff-grade
+	$(MAKE) spare
+	$(MAKE) handoff-spare
 	@failed=""; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/full || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -665,9 +691,12 @@ signoff:
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) eco-strict-checks || failed="$$failed eco-strict-checks"; \
 	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/grade || failed="$$failed signoff-grade"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(GRADE_HELD) grade-checks || failed="$$failed grade-checks"; \
-	python3 scripts/signoff_verdicts.py $(SIGNOFF)/full $(SIGNOFF)/strict $(SIGNOFF)/grade || failed="$$failed verdicts"; \
+	signoff run $(SPARE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/spare || failed="$$failed signoff-spare"; \
+	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) spare-checks || failed="$$failed spare-checks"; \
+	python3 scripts/signoff_verdicts.py $(SIGNOFF)/full $(SIGNOFF)/strict $(SIGNOFF)/grade $(SIGNOFF)/spare \
+	    || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed, and all three configurations are signed off"
+	echo "Sign-off and project checks passed, and all four configurations are signed off"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -801,6 +830,7 @@ handoff-check:
 	$(MAKE) --no-print-directory handoff-check-views HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT) \
 	    HANDOFF_REFERENCE=$(SIGNOFF)/strict || failed="$$failed release-1.1"; \
 	$(MAKE) --no-print-directory handoff-check-grade || failed="$$failed grade-1333"; \
+	$(MAKE) --no-print-directory handoff-check-spare || failed="$$failed spare-base"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
 
@@ -850,6 +880,7 @@ random-start:
 # build is a link into the machine's cache, so only its contents go.
 clean:
 	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(STRICT) $(STRICT_HANDOFF) $(GRADE) $(GRADE_HANDOFF) $(TIMER_LIB_DIR) \
+	    $(SPARE) $(SPARE_HANDOFF) build/ident* $(IDENT_HANDOFF) \
 	    build/sim build/random_start
 
 FORCE:

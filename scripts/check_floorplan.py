@@ -519,6 +519,20 @@ def check_chains(placed, masters, report):
 
     flops = [name for name, component in components.items() if component["master"].startswith("SDFH")]
     report.check(flops, "no scan flops in the placed DEF")
+
+    # Spare flops have D, SI, SE and CLK on tie cells and QN open, and are on
+    # no chain; any other flop named as a spare is a fault
+    def tied(instance, pin):
+        net = net_of.get((instance, pin))
+        return net in driver and components[driver[net][0]]["master"].startswith("TIE")
+
+    spares = [flop for flop in flops if flop.startswith("spare_")]
+    loose = [flop for flop in spares
+             if not all(tied(flop, pin) for pin in ("D", "SI", "SE", "CLK")) or (flop, "QN") in net_of]
+    report.check(not loose, f"{len(loose)} spare flops are not tied with QN open, first {loose[0] if loose else ''}")
+    flops = [flop for flop in flops if flop not in spares]
+    if spares:
+        report.info(f"{len(spares)} spare flops, tied and on no chain")
     other = [name for name, component in components.items()
              if re.match(r"(DFF|DHL|DLL|SDFL|ASYNC)", component["master"])]
     report.check(not other, f"{len(other)} flops without scan, first {other[0] if other else ''}")

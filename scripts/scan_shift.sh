@@ -164,7 +164,18 @@ for chain in range(min(chains, len(table))):
     elif chain not in listed:
         problems.append(f"chain {chain}: the report lists no flops for it")
 
-unchained = sorted(name for name, (master, _) in cells.items() if is_scan_flop(master) and name not in traced)
+# Spare flops have D, SI, SE and CLK on tie cells and QN open, and are on no
+# chain; any other flop named as a spare is a fault
+tie_nets = {net for name, (master, pins) in cells.items() if master.startswith("TIE") for net in pins.values()}
+spares = sorted(name for name, (master, _) in cells.items() if is_scan_flop(master) and name.startswith("spare_"))
+loose = [name for name in spares
+         if not all(cells[name][1].get(pin) in tie_nets for pin in ("D", "SI", "SE", "CLK")) or cells[name][1].get("QN")]
+if loose:
+    problems.append(f"{len(loose)} spare flops are not tied with QN open, first {loose[0]}")
+if spares:
+    print(f"spare flops: {len(spares)}, tied and on no chain")
+unchained = sorted(name for name, (master, _) in cells.items()
+                   if is_scan_flop(master) and name not in traced and name not in spares)
 if unchained:
     problems.append(f"{len(unchained)} scan flops are in no chain, first {unchained[0]}")
 

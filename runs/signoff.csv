@@ -33,6 +33,23 @@ cunene_fic_1333,setup_slack_ns,0.072149
 cunene_fic_1333,synth_cells,41468
 cunene_fic_1333,timed_endpoints,26408
 cunene_fic_1333,wire_length_um,429355
+cunene_fic_spare,bench_branch_cycles_per_check,1
+cunene_fic_spare,bench_branch_latency,4
+cunene_fic_spare,bench_fill_cycles_per_line,4
+cunene_fic_spare,bench_fill_latency,11
+cunene_fic_spare,cell_area_um2,6478.71
+cunene_fic_spare,core_area_um2,43099.9
+cunene_fic_spare,die_area_um2,44026.2
+cunene_fic_spare,excepted_endpoints,908
+cunene_fic_spare,exceptions,14
+cunene_fic_spare,hold_slack_ns,0.003378
+cunene_fic_spare,max_delays_ns,8.667
+cunene_fic_spare,period_ns,0.889
+cunene_fic_spare,power_mw,76.9182
+cunene_fic_spare,setup_slack_ns,0.124857
+cunene_fic_spare,synth_cells,40338
+cunene_fic_spare,timed_endpoints,26408
+cunene_fic_spare,wire_length_um,418348
 cunene_fic_strict,bench_branch_cycles_per_check,1
 cunene_fic_strict,bench_branch_latency,4
 cunene_fic_strict,bench_fill_cycles_per_line,4

@@ -40,6 +40,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 018    2026-12-26 13:57  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 019    2026-12-26 15:05  bench, all      n/a     n/a  n/a      n/a       n/a                     n/a       n/a
 020    2026-12-26 17:02  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
+021    2026-12-26 23:00  spare base      +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -95,3 +96,8 @@ signoff`` rebuilt the three layouts byte for byte and gave ``SIGNOFF PASS``
 on all three configurations, ``make handoff-check`` passed, and the release
 runs of all three configurations passed (``020_release_1_2_1.rst``). Its row
 gives the grade's figures.
+
+Run 021 is the spare base of release 1.3, ``cunene_fic_spare``, an ECO on
+release 1.1's routed layout signed off in the working tree, with the checks
+of the identity read that need no layout (``021_spare_base.rst``). Its cell
+count includes the 798 spares and tie cells.

@@ -38,7 +38,9 @@ include tools/make.mk
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
         handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad \
-        ident-src ident-synth ident-delta ident-delta-bad spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
+        ident-src ident-synth ident-delta ident-delta-bad ident metal-diff metal-diff-bad clock-report-ident vt-mix-ident \
+        floorplan-check-ident scan-shift-ident four-state-ident random-start-ident sram-latency-ident compare-figures-ident \
+        handoff-ident handoff-check-ident signoff-ident rehearsal ident-checks spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
         scan-shift-spare four-state-spare random-start-spare sram-latency-spare handoff-spare handoff-check-spare \
         picture-spare signoff-spare spare-checks
 
@@ -602,6 +604,120 @@ $(IDENT_PLAN): $(IDENT)/1_synth.v $(SPARE)/6_final.v $(SPARE)/6_final.def $(SPAR
 	    --plan $@ --netlist $(IDENT)/ident_delta.v
 
 ident-delta: $(IDENT_PLAN)
+
+# The metal revision: the plan's connections made on the spare base's
+# database, the changed nets cut or taken up, and routed on M2 to M4 with
+# every other net held. Nets whose wiring lies on M2 to M4 alone are routed
+# anew; a net with wiring above M4 is cut at its M2 to M4 branch to a lost
+# pin, and a gained pin reaches it through a tap.
+IDENT_SCRIPTS := flow/ident.tcl flow/held_route.tcl flow/read_layout.tcl scripts/ident_wires.py \
+                 scripts/tap_violations.py scripts/splice_routes.py
+IDENT_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+$(IDENT_STAMPS)/eco.sha: $(IDENT_PLAN) $(SPARE)/6_final.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $(IDENT_PLAN) $(SPARE)/6_final.odb $(IDENT_SCRIPTS) tools/make.mk
+
+$(IDENT)/5_4_ident.odb $(IDENT)/5_4_ident.def &: private BUILD := $(IDENT)
+$(IDENT)/5_4_ident.odb $(IDENT)/5_4_ident.def &: private LOGS := $(IDENT)/logs
+$(IDENT)/5_4_ident.odb $(IDENT)/5_4_ident.def &: $(IDENT_STAMPS)/eco.sha
+	$(call route,flow/ident.tcl,5_4_ident_connected,IDENT_BASE=$(abspath $(SPARE)) IDENT_PLAN=$(abspath $(IDENT_PLAN)))
+	python3 scripts/ident_wires.py --def $(IDENT)/5_4_ident_connected.def $(foreach lef,$(IDENT_LEFS),--lef $(lef)) \
+	    --changes $(IDENT)/ident_changes.txt --out $(IDENT)/5_4_ident_cut.def --nets $(IDENT)/ident_nets.txt \
+	    --taps $(IDENT)/ident_taps.txt --report $(IDENT)/ident_wires.rpt
+	$(call route,flow/held_route.tcl,5_4_ident_route,HELD_ROUTE_DEF=$(IDENT)/5_4_ident_cut.def \
+	    HELD_ROUTE_SCRATCH=$(IDENT)/5_4_ident_scratch.def HELD_ROUTE_NET_LIST=$(IDENT)/ident_nets.txt \
+	    HELD_ROUTE_TAPS=$(IDENT)/ident_taps.txt)
+	python3 scripts/tap_violations.py --drc $(IDENT)/5_4_ident_scratch.def.drc.rpt --taps $(IDENT)/ident_taps.txt
+	python3 scripts/splice_routes.py --layout $(IDENT)/5_4_ident_cut.def --routed $(IDENT)/5_4_ident_scratch.def \
+	    --net-list $(IDENT)/ident_nets.txt --taps $(IDENT)/ident_taps.txt --out $(IDENT)/5_4_ident.def
+	$(call read_layout,$(IDENT)/5_4_ident.def,$(IDENT)/5_4_ident.odb)
+
+$(IDENT_STAMPS)/final.sha: $(IDENT)/5_4_ident.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(IDENT)/6_final.odb $(IDENT)/6_final.def $(IDENT)/6_final.v $(IDENT)/6_final.gds &: private BUILD := $(IDENT)
+$(IDENT)/6_final.odb $(IDENT)/6_final.def $(IDENT)/6_final.v $(IDENT)/6_final.gds &: private LOGS := $(IDENT)/logs
+$(IDENT)/6_final.odb $(IDENT)/6_final.def $(IDENT)/6_final.v $(IDENT)/6_final.gds &: $(IDENT_STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=5_4_ident $(FINAL_VARIABLES))
+
+ident: $(IDENT)/6_final.gds
+
+# The layers and nets that the metal revision changed, against the spare
+# base: only V1 to M4 may change. It goes out with the revision's views.
+IDENT_METAL_REPORT := $(IDENT_HANDOFF)/metal/$(DESIGN)_metal_revision.txt
+
+$(IDENT_METAL_REPORT): $(SPARE)/6_final.def $(IDENT)/6_final.def scripts/metal_diff.py
+	mkdir -p $(@D)
+	python3 scripts/metal_diff.py --base $(SPARE)/6_final.def --revision $(IDENT)/6_final.def \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef --report $@
+
+metal-diff: $(IDENT_METAL_REPORT)
+
+# Project checks of the metal revision, with release 1.1's chain table and
+# the identity RTL, and its own sign-off run
+IDENT_CONFIG := signoff/$(DESIGN)_ident.toml
+IDENT_HELD   := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds,-o $(IDENT)/$(file))
+IDENT_CHECKS := clock-report-ident vt-mix-ident floorplan-check-ident scan-shift-ident four-state-ident \
+                random-start-ident sram-latency-ident metal-diff compare-figures-ident
+IDENT_HANDOFF_SETTINGS = HANDOFF=$(IDENT_HANDOFF) HANDOFF_SOURCE=$(IDENT) HANDOFF_REFERENCE=$(SIGNOFF)/ident \
+                         SRAM_LATENCY_FLOOR="$(SRAM_FLOOR)"
+
+clock-report-ident: private BUILD := $(IDENT)
+clock-report-ident: $(IDENT)/6_final.def
+	CLOCK_REPORT_MATCH="$(SPARE_CLOCK_MATCH)" $(call clock_report,$<)
+
+vt-mix-ident: $(IDENT)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+floorplan-check-ident: $(BUILD)/2_floorplan.def $(IDENT)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(IDENT)/6_final.def
+
+scan-shift-ident: $(IDENT)/6_final.v $(STRICT)/5_2_strict.scan.rpt
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $^
+
+four-state-ident: $(IDENT)/6_final.v $(IDENT_SRC)/patched
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(IDENT_SRC)/rtl $<
+
+random-start-ident: $(IDENT_SRC)/patched
+	SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	    scripts/random_start.sh $(IDENT_SRC)/tb/runs.txt $(IDENT)/random_start $(IDENT_RTL) \
+	    $(sort $(wildcard $(IDENT_SRC)/rtl/models/*.sv)) $(IDENT_SRC)/tb/cunene_fic_tb.sv
+
+sram-latency-ident: $(IDENT)/6_final.def
+	$(MAKE) --no-print-directory $(IDENT_HELD) sram-latency $(IDENT_HANDOFF_SETTINGS)
+
+# The main domain's slacks and clock figures equal the spare base's to 2 ps
+compare-figures-ident:
+	python3 scripts/compare_figures.py $(SIGNOFF)/spare/report.json $(SIGNOFF)/ident/report.json
+
+handoff-ident: $(IDENT)/6_final.gds
+	$(MAKE) --no-print-directory $(IDENT_HELD) handoff $(IDENT_METAL_REPORT) $(IDENT_HANDOFF_SETTINGS)
+
+handoff-check-ident:
+	$(MAKE) --no-print-directory $(IDENT_HELD) handoff-check-views $(IDENT_HANDOFF_SETTINGS)
+
+signoff-ident: $(IDENT)/6_final.gds
+	signoff run $(IDENT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/ident
+
+# A later metal revision rehearsed with another revision byte, flipping one
+# 0 bit and one 1 bit: its layout and the frozen and equivalence checks
+rehearsal:
+	$(MAKE) --no-print-directory ident IDENT_REVISION=12
+	signoff run $(IDENT_CONFIG) -D ident=build/ident_r12 --only frozen,equiv -j $(NUM_THREADS) \
+	    --out $(SIGNOFF)/rehearsal
+	python3 scripts/checks_passed.py $(SIGNOFF)/rehearsal frozen equiv
+
+ident-checks: $(IDENT)/6_final.gds
+	@failed=""; \
+	for check in $(IDENT_CHECKS); do \
+	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) $(IDENT_HELD) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Metal revision checks failed:$$failed"; exit 1; fi; \
+	echo "Metal revision checks passed"
+
+metal-diff-bad: $(SPARE)/6_final.def $(IDENT)/6_final.def
+	python3 tests/cases/metal_diff_bad.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # The delta's proof against bad deltas, at both revisions
 ident-delta-bad: $(IDENT)/1_synth.v $(SPARE)/6_final.v

@@ -1295,6 +1295,27 @@ parameter ``REVISION`` of ``cunene_fic``, and the delta takes the same
 value. Bits 7:4 of the revision count base layer sets (1 for the spare
 base) and bits 3:0 metal revisions (1 for the first).
 
+The metal revision is a scripted stage on the spare base's final database.
+``scripts/ident_delta.py`` places the delta on spare instances, each gate on
+the nearest free spare of its type to the cells that it joins, and proves
+the patched netlist against the synthesis of the revision, every endpoint
+with the solver, since random patterns do not reach a group 6 frame.
+``flow/ident.tcl`` makes the plan's connections in the database, and
+``scripts/ident_wires.py`` takes the changed nets' wiring in hand. A changed
+net whose wiring lies on M2 to M4 alone is taken up and routed anew. A net
+with wiring above M4 keeps it: the branch to a pin that leaves it is cut
+back on M2 to M4 to the first junction or held via, and a pin that joins it
+gets a tap, a net of its own in the scratch session from the pin to a
+window on the nearest M2 to M4 wire of the held net, or to the via pad that
+a cut left bare. ``flow/held_route.tcl`` routes the changed nets and the
+taps on M2 to M4 with every other net held, and leaves a hole in the held
+wire round each window. The router's violations between a tap and its host
+at the window are the session's own, since the two are one net in the
+layout that is kept, and ``scripts/tap_violations.py`` fails on any other.
+The taps' wiring joins their hosts' when the routing is spliced in.
+``scripts/metal_diff.py`` lists the shapes changed by layer and the routed
+length of every changed net, and fails on a change outside V1 to M4.
+
 14.5 Targets
 ------------
 

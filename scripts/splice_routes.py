@@ -38,38 +38,70 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True)
     parser.add_argument("--routed", required=True)
-    parser.add_argument("--nets", action="append", required=True, help="name pattern of the nets to copy")
+    parser.add_argument("--nets", action="append", default=[], help="name pattern of the nets to copy")
+    parser.add_argument("--net-list", help="file of net names to copy, a line each")
+    parser.add_argument("--taps", help="tap net, host net, ...: each tap's wiring joins its host's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     layout = open(args.layout).read()
     routed = open(args.routed).read()
+    names = set()
+    if args.net_list:
+        names = {line.strip() for line in open(args.net_list) if line.strip()}
+    hosts = {}
+    if args.taps:
+        for line in open(args.taps):
+            fields = line.split()
+            if len(fields) != 9:
+                fail(f"unparsed tap: {line.strip()}")
+            hosts[fields[0]] = fields[1]
+    if not args.nets and not names:
+        fail("no net named to copy")
 
     def wanted(name):
-        return any(fnmatch.fnmatchcase(name, pattern) for pattern in args.nets)
+        return name in names or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.nets)
 
     _, routed_nets = section(routed, "NETS")
     copies = {entry_name(entry): entry for entry in routed_nets if wanted(entry_name(entry))}
     if not copies:
         fail(f"{args.routed}: no net matches {' '.join(args.nets)}")
 
+    # Wiring of each tap, to join its host net
+    joined = {}
+    for tap, host in hosts.items():
+        if tap not in copies:
+            fail(f"{args.routed} lacks tap net {tap}")
+        body = re.search(r"\+ ROUTED (.*?)\s*(?:\+ USE \w+\s*)?;\s*$", copies[tap], re.S)
+        if not body:
+            fail(f"tap net {tap} is not routed in {args.routed}")
+        joined.setdefault(host, []).append(body.group(1).strip())
+
     match, layout_nets = section(layout, "NETS")
     spliced = []
-    found = set()
+    found = set(hosts)
     for entry in layout_nets:
         name = entry_name(entry)
-        if wanted(name):
+        if name in joined:
+            head, routing, tail = re.match(r"(.*?)(\s*\+ ROUTED .*?)?(\s*\+ USE \w+)?\s*;\s*$", entry, re.S).groups()
+            extra = "\n      NEW ".join(joined.pop(name))
+            routing = (routing or "\n      + ROUTED ").rstrip() + ("\n      NEW " if routing else "") + extra
+            spliced.append(f"{head}{routing}{tail or ''} ;")
+            found.add(name)
+        elif wanted(name):
             if name not in copies:
                 fail(f"{args.routed} lacks net {name}")
             copy = copies[name]
             if connections(copy) != connections(entry):
                 fail(f"net {name} has other pins in {args.routed}")
-            if "+ ROUTED" not in copy:
+            if "+ ROUTED" not in copy and len(connections(copy)) > 1:
                 fail(f"net {name} is not routed in {args.routed}")
             spliced.append(copy)
             found.add(name)
         else:
             spliced.append(entry)
+    if joined:
+        fail(f"{args.layout} lacks the tap hosts {' '.join(sorted(joined))}")
     missing = sorted(set(copies) - found)
     if missing:
         fail(f"{args.layout} lacks nets {' '.join(missing[:5])}")
@@ -77,7 +109,8 @@ def main():
     # Vias that the router defined for the copied wiring
     vias_needed = set()
     for name in found:
-        vias_needed.update(re.findall(r"\)\s+(\S+)\s*$", copies[name], re.M))
+        if name in copies:
+            vias_needed.update(re.findall(r"\)\s+(\S+)\s*$", copies[name], re.M))
     text = layout[:match.start(2)] + "\n".join(entry.rstrip("\n") for entry in spliced) + "\n" + layout[match.end(2):]
     routed_vias = {}
     if re.search(r"^VIAS \d+ ;", routed, re.M):
@@ -98,7 +131,8 @@ def main():
 
     with open(args.out, "w") as stream:
         stream.write(text)
-    print(f"splice routes: {len(found)} nets copied from {args.routed}, {len(added)} vias added")
+    print(f"splice routes: {len(found - set(hosts))} nets copied from {args.routed}, {len(hosts)} taps joined, "
+          f"{len(added)} vias added")
 
 
 if __name__ == "__main__":

@@ -6,11 +6,15 @@ include = ["signoff/cunene_fic.limits.toml"]
 design  = "designs/cunene_fic_ident.json"
 
 # The identity patch on release 1.1's sources, its synthesis, and the metal
-# revision's layout, all in build/ident
+# revision's layout, all in build/ident. The rehearsal of a later metal
+# revision builds in build/ident_r12 and is judged with -D ident=build/ident_r12.
+[vars]
+ident = "build/ident"
+
 [files]
-synth = "build/ident/1_synth.v"
-def   = "build/ident/6_final.def"
-gds   = "build/ident/6_final.gds"
+synth = "$ident/1_synth.v"
+def   = "$ident/6_final.def"
+gds   = "$ident/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -706,7 +706,7 @@ rehearsal:
 	$(MAKE) --no-print-directory ident IDENT_REVISION=12
 	signoff run $(IDENT_CONFIG) -D ident=build/ident_r12 --only frozen,equiv -j $(NUM_THREADS) \
 	    --out $(SIGNOFF)/rehearsal
-	python3 scripts/checks_passed.py $(SIGNOFF)/rehearsal frozen equiv
+	python3 scripts/checks_passed.py --pending signoff/pending $(SIGNOFF)/rehearsal frozen equiv
 
 ident-checks: $(IDENT)/6_final.gds
 	@failed=""; \
@@ -782,11 +782,24 @@ HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 
 
 # Release 1.0 is rebuilt and signed off, and release 1.1 is made from it by
 # the ECO and signed off with its own configuration. The 1.333 GHz grade of
-# release 1.2 is built afresh from release 1.1's sources and signed off with
-# its own configuration. Each has its own views. The sign-off command exits 0
-# on OPEN, so the target reads each verdict and fails unless all three are
-# SIGNOFF PASS.
+# release 1.2 is built afresh from release 1.1's sources, and release 1.3's
+# spare base and metal revision are ECOs on release 1.1's layout, each
+# signed off with its own configuration. Each has its own views. The sign-off
+# command exits 0 on OPEN, so the target reads each verdict and fails unless
+# all five are SIGNOFF PASS.
 STRICT_HELD := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
+
+# The five sign-off runs go two at a time, each with NUM_THREADS, and every
+# run is made even when another fails.
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_CONFIGS := full:$(CONFIG) strict:$(STRICT_CONFIG) grade:$(GRADE_CONFIG) spare:$(SPARE_CONFIG) \
+                   ident:$(IDENT_CONFIG)
+SIGNOFF_RUNS    := $(foreach pair,$(SIGNOFF_CONFIGS),signoff-run-$(word 1,$(subst :, ,$(pair))))
+
+signoff-run-%:
+	@mkdir -p $(SIGNOFF)
+	signoff run $(word 2,$(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS)))) -j $(NUM_THREADS) --out $(SIGNOFF)/$* \
+	    > $(SIGNOFF)/$*.log 2>&1; status=$$?; tail -1 $(SIGNOFF)/$*.log; exit $$status
 
 signoff:
 	$(MAKE) clean
@@ -798,21 +811,22 @@ signoff:
 	$(MAKE) handoff-grade
 	$(MAKE) spare
 	$(MAKE) handoff-spare
+	$(MAKE) ident
+	$(MAKE) handoff-ident
 	@failed=""; \
-	signoff run $(CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || failed="$$failed signoff-runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(STRICT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/strict || failed="$$failed signoff-strict"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) eco-strict-checks || failed="$$failed eco-strict-checks"; \
-	signoff run $(GRADE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/grade || failed="$$failed signoff-grade"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(GRADE_HELD) grade-checks || failed="$$failed grade-checks"; \
-	signoff run $(SPARE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/spare || failed="$$failed signoff-spare"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) spare-checks || failed="$$failed spare-checks"; \
-	python3 scripts/signoff_verdicts.py $(SIGNOFF)/full $(SIGNOFF)/strict $(SIGNOFF)/grade $(SIGNOFF)/spare \
+	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) $(IDENT_HELD) ident-checks \
+	    || failed="$$failed ident-checks"; \
+	python3 scripts/signoff_verdicts.py $(foreach pair,$(SIGNOFF_CONFIGS),$(SIGNOFF)/$(word 1,$(subst :, ,$(pair)))) \
 	    || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed, and all four configurations are signed off"
+	echo "Sign-off and project checks passed, and all five configurations are signed off"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -947,6 +961,7 @@ handoff-check:
 	    HANDOFF_REFERENCE=$(SIGNOFF)/strict || failed="$$failed release-1.1"; \
 	$(MAKE) --no-print-directory handoff-check-grade || failed="$$failed grade-1333"; \
 	$(MAKE) --no-print-directory handoff-check-spare || failed="$$failed spare-base"; \
+	$(MAKE) --no-print-directory handoff-check-ident || failed="$$failed metal-revision"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
 

@@ -33,6 +33,23 @@ cunene_fic_1333,setup_slack_ns,0.072149
 cunene_fic_1333,synth_cells,41468
 cunene_fic_1333,timed_endpoints,26408
 cunene_fic_1333,wire_length_um,429355
+cunene_fic_ident,bench_branch_cycles_per_check,1
+cunene_fic_ident,bench_branch_latency,4
+cunene_fic_ident,bench_fill_cycles_per_line,4
+cunene_fic_ident,bench_fill_latency,11
+cunene_fic_ident,cell_area_um2,6478.71
+cunene_fic_ident,core_area_um2,43099.9
+cunene_fic_ident,die_area_um2,44026.2
+cunene_fic_ident,excepted_endpoints,908
+cunene_fic_ident,exceptions,14
+cunene_fic_ident,hold_slack_ns,0.003378
+cunene_fic_ident,max_delays_ns,8.667
+cunene_fic_ident,period_ns,0.889
+cunene_fic_ident,power_mw,76.919
+cunene_fic_ident,setup_slack_ns,0.124913
+cunene_fic_ident,synth_cells,40165
+cunene_fic_ident,timed_endpoints,26408
+cunene_fic_ident,wire_length_um,419415
 cunene_fic_spare,bench_branch_cycles_per_check,1
 cunene_fic_spare,bench_branch_latency,4
 cunene_fic_spare,bench_fill_cycles_per_line,4

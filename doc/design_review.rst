@@ -580,62 +580,57 @@ The grade's sign-off runs the new bench on the RTL and on both netlists
 
 Cases S1 to S5 were found when the plan of release 1.3 (Cunene-FIC
 Specification, section 14) was reviewed before its first script, and the
-plan was corrected before the stage was written. The cases and what covers
+plan was corrected before the stages were written. The cases and what covers
 them are given in the table below. The spare base was built and signed off
-in Run 021. The metal revision's RTL, model, bench and netlist delta were
-written and checked there too, and its layout was not built, so the items
-that need it are open.
+in Run 021, and the metal revision and its rehearsal in Run 022.
 
 ====  ========  ==============================  ==============================  ========================  ========================
 Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
 ====  ========  ==============================  ==============================  ========================  ========================
-S1    high      The router rips up every net    Only the new or changed nets    the spare base's frozen   spare base passed (Run
-                that it reroutes and moves      are routed, on M2 to M4, in a   check (outline, pins,     021): 76 tie nets routed
-                neighbouring wires and clock    scratch session from the DEF    pin order, ports, clock   with 48,590 nets held,
-                trunks, so a cut net loses its  with every other net held as    tree, placement) and its  frozen 6 of 6, setup
-                wiring above M4 and the held    special wiring, and the wiring  timing against release    +124.9 ps and hold
-                layers change, with timing      is spliced into the DEF         1.1's; the metal          +3.4 ps as in release
-                moved too.                      (``flow/held_route.tcl``,       revision's frozen check   1.1; metal revision
-                                                ``scripts/splice_routes.py``).  with base and held        open: its layout was
-                                                A changed net is cut only at    layers                    not built
-                                                its M2 to M4 segments near the
-                                                changed pins.
-S2    high      Synthesis folds the identity    The change is a netlist delta   the delta's proof against passed for the delta
-                and revision constants, so a    in spare types                  the synthesis of release  (Run 021): 33 changed
-                0 bit gets no gate and a later  (``eco/ident.delta``), each     1.3 at revisions 0x11     endpoints and 7,442
-                flip needs a new cell; the      revision bit an AOI22 input on  and 0x12, and             others proved at both
-                resynthesized cones use types   a spare tie, proved by the      ``make ident-delta-bad``; revisions, the plans
-                that no group holds.            solver against the synthesized  equiv and rtl of          differ in two tie lines,
-                                                RTL of release 1.3.             ``cunene_fic_ident``      six bad deltas fail;
-                                                                                                          equiv and rtl open (no
-                                                                                                          layout)
-S3    medium    A uniform pitch leaves one or   Only the revision bits are      the spare report          passed (Run 021): 38
-                two groups near the ring node,  programmable and the identity   (distance by type, groups groups, worst 27.8 um to
-                so the change would draw gates  byte comes from the select;     by region) and the routed any logic cell and
-                from groups up to about         the control logic gets twice    length of each changed    19.1 um to any control
-                150 um away.                    the density by a general rule   net                       register; the delta's
-                                                fixed before the change was                               gates lie 11.3 um on
-                                                mapped.                                                   average and 30.9 um at
-                                                                                                          most from their nets;
-                                                                                                          routed lengths open (no
-                                                                                                          layout)
-S4    high      Release 1.1 meets hold at FF    The spare flops' clocks are     the spare base's sign-off passed (Run 021): hold
-                by 3.4 ps and tolerates 10 ps   tied, so no leaf net gains a    in both modes and the     +3.4 ps at FF in both
-                of bitmap SRAM clock latency;   sink; a later change that uses  SRAM latency search on    modes, tolerance 14 ps
-                a spare flop on a leaf moves    one chooses its leaf by FF      its layout                tag and 10 ps bitmap
-                its arrival with no fix         hold margin, never a port                                 (floors met), no hold
-                allowed.                        register's leaf or a bank gate                            buffer added
-                                                output.
-S5    medium    The 45 ps bound of the tree     The base is held to release     the clock report of the   passed (Run 021): 265.1
-                builder is a setting, not a     1.1's clock report at SS        spare base with           and 57.1 ps at SS; a
-                figure of the base, and         within 2 ps (265.1 ps and       ``CLOCK_REPORT_MATCH``    reference of 262.0 ps
-                release 1.1 already shows       57.1 ps), under the limits of                             fails with "latency
-                57.1 ps of skew at SS.          350 and 80 ps.                                            265.1 ps at SS differs
+S1    high      The router rips up every net    Only the new or changed nets    the frozen check of both  passed on the spare base
+                that it reroutes and moves      are routed, on M2 to M4, in a   layouts, with base and    (Run 021, frozen 6 of
+                neighbouring wires and clock    scratch session from the DEF    held layers on the metal  6); on the revision
+                trunks, so a cut net loses its  with every other net held as    revision, and its         (Run 022) 18 of 19
+                wiring above M4 and the held    special wiring, and the wiring  main-domain figures       items, V4 to Pad held,
+                layers change, with timing      is spliced into the DEF. A net  against the spare base's  20 figures within
+                moved too.                      with wiring above M4 is cut                               0.06 ps; the M1 item is
+                                                only at its M2 to M4 branch,                              open on a tool row (V1
+                                                and reached by taps.                                      vias counted on M1)
+S2    high      Synthesis folds the identity    The change is a netlist delta   equiv and rtl of          passed (Runs 021 and
+                and revision constants, so a    in spare types                  the metal revision, the   022): the delta proved
+                0 bit gets no gate and a later  (``eco/ident.delta``), each     delta's proof at 0x11     on 7,475 endpoints at
+                flip needs a new cell; the      revision bit an AOI22 input on  and 0x12, the             both revisions, equiv
+                resynthesized cones use types   a spare tie, proved by the      rehearsal's equivalence   6 of 6 and rtl 7 of 7
+                that no group holds.            solver against the synthesized  check, and ``make         on the revision, equiv
+                                                RTL of release 1.3.             ident-delta-bad``         on the rehearsal, six
+                                                                                                          bad deltas fail
+S3    medium    A uniform pitch leaves one or   Only the revision bits are      the spare report          passed (Runs 021 and
+                two groups near the ring node,  programmable and the identity   (distance by type,        022): worst 27.8 um to
+                so the change would draw gates  byte comes from the select;     groups by region) and     any logic cell and
+                from groups up to about         the control logic gets twice    the layer report's        19.1 um to any control
+                150 um away.                    the density by a general rule   routed length of each     register; 38 delta
+                                                fixed before the change was     changed net               gates from 9 groups;
+                                                mapped.                                                   longest changed net
+                                                                                                          90.3 um, new nets
+                                                                                                          737 um in all
+S4    high      Release 1.1 meets hold at FF    The spare flops' clocks are     the sign-off of both      passed (Runs 021 and
+                by 3.4 ps and tolerates 10 ps   tied, so no leaf net gains a    layouts in both modes     022): hold +3.4 ps at
+                of bitmap SRAM clock latency;   sink; a later change that uses  and the SRAM latency      FF in both modes,
+                a spare flop on a leaf moves    one chooses its leaf by FF      search on their layouts   tolerance 14 ps tag and
+                its arrival with no fix         hold margin, never a port                                 10 ps bitmap (floors
+                allowed.                        register's leaf or a bank gate                            met), no hold buffer
+                                                output.                                                   added
+S5    medium    The 45 ps bound of the tree     The base is held to release     the clock report of both  passed (Runs 021 and
+                builder is a setting, not a     1.1's clock report at SS        new layouts with          022): 265.1 and 57.1 ps
+                figure of the base, and         within 2 ps (265.1 ps and       ``CLOCK_REPORT_MATCH``    at SS on both; a
+                release 1.1 already shows       57.1 ps), under the limits of                             reference of 262.0 ps
+                57.1 ps of skew at SS.          350 and 80 ps.                                            fails with "latency
+                                                                                                          265.1 ps at SS differs
                                                                                                           from 262.0 ps by more
                                                                                                           than 2.0 ps"
 ====  ========  ==============================  ==============================  ========================  ========================
 
-Two points were found while the spare base was built. The floorplan and
+Three points were found while the layouts were built. The floorplan and
 scan check and the scan shift trace counted the spare flops as flops in no
 chain, and the check of each flop's clock failed on their tied clocks. Both
 checks now list a flop named as a spare whose D, SI, SE and CLK are on tie
@@ -645,4 +640,8 @@ cells and whose QN is open, and fail on any other, as
 (``scripts/eco_cones.py``) found no changed endpoint between the spare base
 and the synthesis of release 1.3, because a group 6 frame is too rare for
 its random patterns, so the delta's script proves every endpoint with the
-solver.
+solver. The frozen check counts every V1 via on M1, its bottom layer, so no
+metal revision that reconnects a cell pin can pass it with M1 held; the
+item is a tool row in ``signoff/pending``, and the layer report
+(``scripts/metal_diff.py``) shows the M1 pads of all changed V1 vias inside
+cell pins, so the M1 mask does not change.

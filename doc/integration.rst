@@ -72,7 +72,28 @@ Grade or release    Main clock            Committed views       Built views
 Release 1.0.1       889 ps (1.125 GHz)    ``views/1.0/``        ``build/handoff/``
 Release 1.1         889 ps (1.125 GHz)    ``views/``            ``build/handoff_strict/``
 Release 1.2 grade   750 ps (1.333 GHz)    ``views/1333/``       ``build/handoff_1333/``
+Release 1.3 spare   889 ps (1.125 GHz)    ``views/spare/``      ``build/handoff_spare/``
+base
+Release 1.3 metal   889 ps (1.125 GHz)    ``views/ident/``      ``build/handoff_ident/``
+revision 1
 ==================  ====================  ====================  ======================
+
+The spare base and the metal revision of release 1.3 are written by ``make
+handoff-spare`` and ``make handoff-ident``, with release 1.1's constraints.
+Both LEF abstracts have release 1.1's pin blocks, line for line, so either
+drops into release 1.1's place on the chip floorplan. Beside the views of
+the table below, the spare base's views hold the spare report
+(``spare/cunene_fic_spare_report.txt``, committed in ``views/spare/``), with
+each spare group's place and the largest distance from a logic cell to a
+spare of each type, for later metal changes. The metal revision's views hold
+its layer report (``metal/cunene_fic_metal_revision.txt``), with the shapes
+changed on each layer and the routed length of each changed net.
+
+The metal revision changes the masks of V1, M2, V2, M3, V3 and M4 alone,
+against the spare base: 180 V1 vias added and 143 removed, all on cell pins,
+and wires and vias of 83 nets on M2 to M4 (Run 022). The base layers, M1 and
+V4 to the top layer are those of the spare base, so a chip built on the
+spare base's base layer set takes the revision with six new masks.
 
 ==================================  ===========================================
 View                                File in ``build/handoff/``

@@ -102,7 +102,8 @@ synthesis of release 1.3 on all 7,475 endpoints at revisions 0x11 and
 4 Not Run
 =========
 
-The metal revision's layout (``cunene_fic_ident``) was not built: its stage,
+In this run the metal revision's layout (``cunene_fic_ident``) was not yet
+built (Run 022 built it): its stage,
 which places the delta on the spare instances, cuts the changed nets at
 their M2 to M4 segments and routes them with every other net held, is not
 written. Three of the nets that the delta taps carry wiring above M4 (the

@@ -40,7 +40,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 018    2026-12-26 13:57  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 019    2026-12-26 15:05  bench, all      n/a     n/a  n/a      n/a       n/a                     n/a       n/a
 020    2026-12-26 17:02  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
-021    2026-12-26 23:00  spare base      +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
+021    2026-12-26 20:00  spare base      +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
+022    2026-12-26 21:00  metal revision  +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -100,4 +101,6 @@ gives the grade's figures.
 Run 021 is the spare base of release 1.3, ``cunene_fic_spare``, an ECO on
 release 1.1's routed layout signed off in the working tree, with the checks
 of the identity read that need no layout (``021_spare_base.rst``). Its cell
-count includes the 798 spares and tie cells.
+count includes the 798 spares and tie cells. Run 022 is the first metal
+revision on that base, ``cunene_fic_ident``, and its rehearsal at revision
+0x12 (``022_metal_revision.rst``).

@@ -691,8 +691,16 @@ sram-latency-ident: $(IDENT)/6_final.def
 compare-figures-ident:
 	python3 scripts/compare_figures.py $(SIGNOFF)/spare/report.json $(SIGNOFF)/ident/report.json
 
+# The revision's spare report counts the spares that it uses, which its plan
+# names, as spares still
+IDENT_SPARE_REPORT := $(IDENT_HANDOFF)/spare/$(DESIGN)_spare_report.txt
+
+$(IDENT_SPARE_REPORT): $(IDENT)/6_final.def scripts/spare_report.py
+	mkdir -p $(@D)
+	python3 scripts/spare_report.py $< --report $@
+
 handoff-ident: $(IDENT)/6_final.gds
-	$(MAKE) --no-print-directory $(IDENT_HELD) handoff $(IDENT_METAL_REPORT) $(IDENT_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory $(IDENT_HELD) handoff $(IDENT_METAL_REPORT) $(IDENT_SPARE_REPORT) $(IDENT_HANDOFF_SETTINGS)
 
 handoff-check-ident:
 	$(MAKE) --no-print-directory $(IDENT_HELD) handoff-check-views $(IDENT_HANDOFF_SETTINGS)

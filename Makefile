@@ -38,7 +38,7 @@ include tools/make.mk
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
         handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad \
-        ident-src ident-synth ident-delta ident-delta-bad ident metal-diff metal-diff-bad clock-report-ident vt-mix-ident \
+        ident-src ident-synth ident-delta ident-delta-bad spare-frozen ident metal-diff metal-diff-bad clock-report-ident vt-mix-ident \
         floorplan-check-ident scan-shift-ident four-state-ident random-start-ident sram-latency-ident compare-figures-ident \
         handoff-ident handoff-check-ident signoff-ident rehearsal ident-checks spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
         scan-shift-spare four-state-spare random-start-spare sram-latency-spare handoff-spare handoff-check-spare \
@@ -467,9 +467,11 @@ SPARE_SCRIPTS  := flow/spare.tcl flow/held_route.tcl flow/read_layout.tcl script
 $(SPARE_STAMPS)/spare.sha: $(STRICT)/6_final.odb $(STRICT)/6_final.def FORCE
 	@$(STAMP) $@ --text "$(ROUTER_VERSION)" $(STRICT)/6_final.odb $(STRICT)/6_final.def $(SPARE_SCRIPTS) tools/make.mk
 
-$(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt &: private BUILD := $(SPARE)
-$(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt &: private LOGS := $(SPARE)/logs
-$(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt &: $(SPARE_STAMPS)/spare.sha
+SPARE_OUTPUTS := $(SPARE)/5_3_spare.odb $(SPARE)/5_3_spare.def $(SPARE)/spare_cells.rpt $(SPARE)/5_3_spare.frozen.toml
+
+$(SPARE_OUTPUTS) &: private BUILD := $(SPARE)
+$(SPARE_OUTPUTS) &: private LOGS := $(SPARE)/logs
+$(SPARE_OUTPUTS) &: $(SPARE_STAMPS)/spare.sha
 	$(call spare_rounds,$(STRICT))
 	python3 scripts/splice_routes.py --layout $(SPARE)/5_3_spare_placed.def --routed $(SPARE)/5_3_spare_scratch.def \
 	    --nets 'spare_*' --out $(SPARE)/5_3_spare.def
@@ -484,6 +486,11 @@ $(SPARE)/6_final.odb $(SPARE)/6_final.def $(SPARE)/6_final.v $(SPARE)/6_final.gd
 	$(call route,flow/finish.tcl,6_final,FINISH_FROM=5_3_spare $(FINAL_VARIABLES))
 
 spare: $(SPARE)/6_final.gds
+
+# The sign-off of the spare base reads the list of frozen cells from a
+# committed copy, which it compares with the one that the stage wrote.
+spare-frozen: $(SPARE)/5_3_spare.frozen.toml
+	cp $< signoff/$(DESIGN)_spare.frozen.toml
 
 # Project checks of the spare base, with release 1.1's chain table and RTL,
 # and its own sign-off run

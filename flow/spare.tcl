@@ -241,5 +241,36 @@ puts $report "# fillers replaced: name master x y spare"
 foreach filler $replaced { puts $report "filler $filler" }
 close $report
 
+# The list of the frozen check: the spare flops under except, each with its
+# reason, and every added cell and replaced filler as a comment, since the
+# check counts neither under placement
+set frozen [open $build_dir/5_3_spare.frozen.toml w]
+puts $frozen "# Written by flow/spare.tcl: the cells that the spare base adds to release"
+puts $frozen "# 1.1 and the fillers that give way to them, each with its reason"
+puts $frozen ""
+puts $frozen "\[frozen\]"
+puts $frozen "except = \["
+foreach inst $spares {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        puts $frozen [format "    %-24s # spare flop, clock tied low, counted as an added register of the tree" \"[$inst getName]\",]
+    }
+}
+puts $frozen "\]"
+puts $frozen ""
+puts $frozen "# No hold buffer is added: the tie wires leave every slack of release 1.1."
+puts $frozen "# Spares and tie cells added, each a cell of its group's mix at the group's place:"
+foreach inst [concat $spares $ties] {
+    regexp {^spare_(g\d+)_} [$inst getName] -> group
+    lassign [$inst getLocation] x y
+    puts $frozen [format "#   %-26s %-22s group %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        $group [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts $frozen "# Fillers replaced, each by the spare on its site:"
+foreach filler $replaced {
+    lassign $filler name master_name x y spare
+    puts $frozen [format "#   %-24s %-22s by %s" $name $master_name $spare]
+}
+close $frozen
+
 puts "spare: [llength $groups] groups, [llength $spares] spares and [llength $ties] tie cells placed,\
     [llength $replaced] fillers replaced, largest move [format %.2f $worst] um"

@@ -2,7 +2,8 @@
 # cunene_fic_spare.toml : sign-off configuration of the spare base
 # ==============================================================================
 
-include = ["signoff/cunene_fic.limits.toml"]
+# The frozen cells are listed in a file of their own, which the stage writes
+include = ["signoff/cunene_fic.limits.toml", "signoff/cunene_fic_spare.frozen.toml"]
 design  = "designs/cunene_fic_strict.json"
 
 # Release 1.1's sources and synthesis, and the spare layout in build/spare
@@ -41,16 +42,15 @@ model = ["build/eco/src/rtl/models/fakeram_256x64.sv"]
 # Frozen layout
 # ------------------------------------------------------------------------------
 
-# Every cell of release 1.1 keeps its master and place. The spares, their
-# tie cells and the fillers on whose sites they stand are listed by the
-# stage in build/spare/spare_cells.rpt, and the frozen check counts none of
-# them under placement. The spare flops' clock pins are tied, so the tree
-# keeps its buffers, nets and sinks; the clock-tree item still counts each
-# spare flop as an added register, and they are listed under except.
+# Every cell of release 1.1 keeps its master and place. The included list
+# names the spares, their tie cells and the fillers on whose sites they
+# stand, as comments, since the frozen check counts none of them under
+# placement. The spare flops' clock pins are tied, so the tree keeps its
+# buffers, nets and sinks; the clock-tree item still counts each spare flop
+# as an added register, and the list names them under except.
 [frozen]
 start  = "build/eco/6_final.def"
 keep   = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
-except = ["spare_g*_sdf_0"]  # spare flops, counted by the clock-tree item although their clock pins are tied
 reason = "the spare base is an ECO on the routed layout of release 1.1: only spares, their tie cells and tie wires, and the fill under them may differ"
 
 # The abstract and timing models of the spare base, and its spare report
@@ -65,6 +65,11 @@ built     = "build/handoff_spare/lib/cunene_fic_*.lib"
 [[rebuilt]]
 committed = "views/spare/cunene_fic_spare_report.txt"
 built     = "build/handoff_spare/spare/cunene_fic_spare_report.txt"
+
+# The committed list of frozen cells must be the one that the stage wrote
+[[rebuilt]]
+committed = "signoff/cunene_fic_spare.frozen.toml"
+built     = "build/spare/5_3_spare.frozen.toml"
 
 # ------------------------------------------------------------------------------
 # Size of the change

@@ -668,7 +668,13 @@ IDENT_HELD   := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds,-o 
 IDENT_CHECKS := clock-report-ident vt-mix-ident floorplan-check-ident scan-shift-ident four-state-ident \
                 random-start-ident sram-latency-ident metal-diff compare-figures-ident
 IDENT_HANDOFF_SETTINGS = HANDOFF=$(IDENT_HANDOFF) HANDOFF_SOURCE=$(IDENT) HANDOFF_REFERENCE=$(SIGNOFF)/ident \
-                         SRAM_LATENCY_FLOOR="$(SRAM_FLOOR)"
+                         SRAM_LATENCY_FLOOR="$(SRAM_FLOOR)" HANDOFF_SETUP_MARGINS="$(IDENT_SETUP_MARGINS)"
+
+# The router's timer reads the revision's new ring paths, which run through
+# spares on long M2 to M4 wires, up to 2.1 ps shorter than the sign-off timer
+# (Run 022), so the setup tables of the ring inputs in its models carry
+# 2.5 ps more, to stay on the pessimistic side.
+IDENT_SETUP_MARGINS := --setup-margin ring_in=2.5 --setup-margin ring_in_valid=2.5 --setup-margin ring_node_id=2.5
 
 clock-report-ident: private BUILD := $(IDENT)
 clock-report-ident: $(IDENT)/6_final.def
@@ -917,12 +923,13 @@ $(HANDOFF)/sdc/$(DESIGN)_%.sdc: $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS) $(TIMER_LIBS)
 # 0.12 ps apart on the port checks (Run 012), so every setup and hold table
 # of a model gets a margin that keeps it on the pessimistic side.
 MODEL_MARGIN := 0.25
+HANDOFF_SETUP_MARGINS ?=
 
 $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/sdc/$(DESIGN)_func_%.sdc $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS) $(TIMER_LIBS) \
                                 $(ROUTER_TIMER_SETTINGS) scripts/model_margin.py
 	$(call route,flow/handoff.tcl,7_handoff_model_$*,$(HANDOFF_SETTINGS) HANDOFF_STEP=model HANDOFF_CORNER=$* \
 	    ROUTER_TIMER_SETTINGS=$(abspath $(ROUTER_TIMER_SETTINGS)))
-	python3 scripts/model_margin.py $@ --margin $(MODEL_MARGIN)
+	python3 scripts/model_margin.py $@ --margin $(MODEL_MARGIN) $(HANDOFF_SETUP_MARGINS)
 
 # Clock figures of the tag and bitmap banks at each corner
 CLOCK_GROUPS_REPORT := $(HANDOFF)/clock/$(DESIGN)_clock_groups.rpt

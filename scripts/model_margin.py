@@ -50,8 +50,18 @@ def main():
                                      "model to the pessimistic side by a margin.")
     parser.add_argument("model")
     parser.add_argument("--margin", type=float, required=True, help="ps")
+    parser.add_argument("--setup-margin", action="append", default=[], metavar="PIN=PS",
+                        help="more margin on the setup tables of an input pin or bus")
     arguments = parser.parse_args()
     margin = arguments.margin
+    setup_extra = {}
+    for item in arguments.setup_margin:
+        name, _, value = item.partition("=")
+        try:
+            setup_extra[name] = float(value)
+        except ValueError:
+            sys.exit(f"model_margin: unparsed setup margin {item}")
+    widened = set()
 
     with open(arguments.model) as stream:
         text = stream.read()
@@ -65,7 +75,13 @@ def main():
             kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", groups[index])
             kind = kind.group(1) if kind else ""
             if re.match(r"(setup|hold)_(rising|falling)$", kind):
-                groups[index], count = shift_tables(groups[index], ("rise_constraint", "fall_constraint"), margin)
+                extra = 0.0
+                base = pins[number].split('"')[1].split("[")[0]
+                if kind.startswith("setup") and base in setup_extra:
+                    extra = setup_extra[base]
+                    widened.add(base)
+                groups[index], count = shift_tables(groups[index], ("rise_constraint", "fall_constraint"),
+                                                    margin + extra)
                 checks += count
             elif kind in ("rising_edge", "falling_edge"):
                 edges.append(index)
@@ -80,6 +96,9 @@ def main():
             groups[early], _ = shift_tables(groups[early], ("cell_rise", "cell_fall"), -margin)
             outputs += 1
         pins[number] = TIMING.join(groups)
+    missing = sorted(set(setup_extra) - widened)
+    if missing:
+        sys.exit(f"model_margin: no setup arc of {' '.join(missing)} in {arguments.model}")
     if not checks or not outputs:
         sys.exit(f"model_margin: no setup, hold or clock-to-output arc found in {arguments.model}")
     with open(arguments.model, "w") as stream:

@@ -89,6 +89,13 @@ spare of each type, for later metal changes. The metal revision's views hold
 its layer report (``metal/cunene_fic_metal_revision.txt``), with the shapes
 changed on each layer and the routed length of each changed net.
 
+The metal revision's timing models carry 2.5 ps more setup on ``ring_in``,
+``ring_in_valid`` and ``ring_node_id`` than the other views' 0.25 ps margin,
+because the router's timer, which writes the models, reads the revision's
+new ring paths through the spares up to 2.1 ps shorter than flat timing
+does (Run 022). With it every model figure is on the pessimistic side,
+within 1.3 ps at these ports.
+
 The metal revision changes the masks of V1, M2, V2, M3, V3 and M4 alone,
 against the spare base: 180 V1 vias added and 143 removed, all on cell pins,
 and wires and vias of 83 nets on M2 to M4 (Run 022). The base layers, M1 and

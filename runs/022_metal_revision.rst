@@ -79,6 +79,15 @@ identity bench), the SRAM latency search with its floors, the layer report
 and the figure comparison. ``make metal-diff-bad`` showed the layer report
 failing on an M5 wire moved by one site and on a V1 pad moved off its pin.
 
+``make handoff-check-ident`` first failed on the timing models: the setup
+of ``ring_in``, ``ring_in_valid`` and ``ring_node_id`` was 1.2 to 2.1 ps
+optimistic against flat timing at SS, TT and FF (for example ``ring_in_valid``
+at SS, flat 549.47 ps against the model's 547.44 ps), since the router's
+timer reads the new ring paths through the spares shorter than the sign-off
+timer. The worst of these paths grew from 489.8 to 549.5 ps with the
+revision. With 2.5 ps more on those setup tables (``IDENT_SETUP_MARGINS``)
+the check passed at every corner (549.94 ps against 549.47 ps at SS).
+
 The rehearsal at revision 0x12 changed two tie lines of the plan
 (``spare_g08_aoi22_0/B2`` to TIEHI and ``spare_g09_aoi22_1/B2`` to TIELO).
 Its equiv check passed, and its frozen check failed only on the pending

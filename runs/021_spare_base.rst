@@ -55,11 +55,22 @@ resized
 Nets rerouted                     --                  76
 ================================  ==================  ==================
 
+Against release 1.1's figures in ``runs/signoff.csv`` every recorded figure
+of the spare base lies within 2%, the bound of the record check: the
+largest change is the cell area, +1.36% from the spares, then the wire
+length, +0.12%; the slacks, power and counts are equal to the last digit
+but hold, 3.378 against 3.379 ps.
+
 The sign-off of ``signoff/cunene_fic_spare.toml`` passed every check but
 ``rebuilt``, which failed because the views were not yet committed; frozen
 passed 6 of 6 (outline, pins, pin order, ports, clock tree, placement),
 goals passed, record wrote 17 figures. With the views committed, the release
-run (``--release``, ``build/signoff/release_spare``) is given in section 3.
+run (``--release``, ``build/signoff/release_spare``) gave ``SIGNOFF PASS``
+with 31 checks passed (antenna, levels and faults not applicable). The
+frozen list was then moved into a file of its own that the stage writes
+(``signoff/cunene_fic_spare.frozen.toml``), with every spare, tie cell and
+replaced filler named; the final DEF stayed the same, and the release run
+was made again on it (``build/signoff/release_spare2``).
 
 The project's checks on the spare base all passed: the clock report at SS,
 TT and FF with the match to release 1.1 at SS (265.1 against 265.1 ps and

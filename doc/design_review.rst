@@ -582,7 +582,11 @@ Cases S1 to S5 were found when the plan of release 1.3 (Cunene-FIC
 Specification, section 14) was reviewed before its first script, and the
 plan was corrected before the stages were written. The cases and what covers
 them are given in the table below. The spare base was built and signed off
-in Run 021, and the metal revision and its rehearsal in Run 022.
+in Run 021, and the metal revision and its rehearsal in Run 022. Run 023
+built and judged both layouts and the rehearsal again from a clean checkout
+of ``6febbc8``, with the same results in every row: the spare base signed
+off with its release run, and the metal revision open on the M1 item of
+row S1 alone, which signoff 1.6d still counts.
 
 ====  ========  ==============================  ==============================  ========================  ========================
 Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status

@@ -104,3 +104,12 @@ of the identity read that need no layout (``021_spare_base.rst``). Its cell
 count includes the 798 spares and tie cells. Run 022 is the first metal
 revision on that base, ``cunene_fic_ident``, and its rehearsal at revision
 0x12 (``022_metal_revision.rst``).
+
+Run 023 is release 1.3's five layouts from a clean checkout of ``6febbc8``:
+``make signoff`` rebuilt the three earlier layouts and the spare base byte
+for byte and built the metal revision, gave ``SIGNOFF PASS`` on four
+configurations and ``SIGNOFF OPEN`` on the metal revision (the frozen M1
+tool row, judged again with signoff 1.6d), and every project check passed;
+the spare base's release run passed, the metal revision's failed on the same
+item, and ``make handoff-check`` and the rehearsal were run
+(``023_release_1_3_clean.rst``). Its figures equal Runs 021 and 022's.

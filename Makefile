@@ -38,11 +38,12 @@ include tools/make.mk
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
         handoff-bad-grade grade-bad grade-bad-placed picture-grade reload-bad verdicts-bad \
-        ident-src ident-synth ident-delta ident-delta-bad spare-frozen ident metal-diff metal-diff-bad clock-report-ident vt-mix-ident \
+        ident-src ident-synth ident-delta ident-delta-bad spare-frozen ident metal-diff metal-diff-bad mask-diff mask-diff-bad \
+        clock-report-ident vt-mix-ident \
         floorplan-check-ident scan-shift-ident four-state-ident random-start-ident sram-latency-ident compare-figures-ident \
-        handoff-ident handoff-check-ident signoff-ident rehearsal ident-checks spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
+        handoff-ident handoff-check-ident model-paths model-paths-ident signoff-ident rehearsal ident-checks spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
         scan-shift-spare four-state-spare random-start-spare sram-latency-spare handoff-spare handoff-check-spare \
-        picture-spare signoff-spare spare-checks
+        picture-spare picture-release signoff-spare spare-checks
 
 all: gds
 
@@ -552,6 +553,11 @@ handoff-spare: $(SPARE)/6_final.gds
 handoff-check-spare:
 	$(MAKE) --no-print-directory $(SPARE_HELD) handoff-check-views $(SPARE_HANDOFF_SETTINGS)
 
+# The released block of release 1.3 for the README, small, with its wiring
+picture-release: private LOGS := $(SPARE)/logs
+picture-release: $(SPARE)/6_final.def
+	$(call draw_picture,$<,doc/layout_release.png,480)
+
 picture-spare: private LOGS := $(SPARE)/logs
 picture-spare: $(SPARE)/6_final.def
 	PICTURE_SPARES=1 $(call draw_picture,$<,doc/layout_spare.png,800)
@@ -661,19 +667,42 @@ $(IDENT_METAL_REPORT): $(SPARE)/6_final.def $(IDENT)/6_final.def scripts/metal_d
 
 metal-diff: $(IDENT_METAL_REPORT)
 
+# The masks that the metal revision changes, from the two GDS files with the
+# cells flattened: every layer of the kit's layer map, XOR of the merged
+# shapes. Only V1 to M4 may differ. It goes out with the revision's views.
+MASK_LAYER_MAP    := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+IDENT_MASK_REPORT := $(IDENT_HANDOFF)/metal/$(DESIGN)_masks.txt
+
+# The GDS merge writes the DEF region ring_west as a box on 31/0, which the
+# kit's layer map does not name and no mask takes. It is named here and
+# compared as a held layer.
+MASK_EXTRA_LAYERS := --extra-layer 31/0=REGIONS
+
+define mask_diff
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(1) --revision $(2) --layer-map $(MASK_LAYER_MAP) \
+	    $(MASK_EXTRA_LAYERS) --threads $(NUM_THREADS) --report $(3)
+endef
+
+$(IDENT_MASK_REPORT): $(SPARE)/6_final.gds $(IDENT)/6_final.gds scripts/mask_diff.py
+	mkdir -p $(@D)
+	$(call mask_diff,$(SPARE)/6_final.gds,$(IDENT)/6_final.gds,$@)
+
+mask-diff: $(IDENT_MASK_REPORT)
+
 # Project checks of the metal revision, with release 1.1's chain table and
 # the identity RTL, and its own sign-off run
 IDENT_CONFIG := signoff/$(DESIGN)_ident.toml
 IDENT_HELD   := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds,-o $(IDENT)/$(file))
 IDENT_CHECKS := clock-report-ident vt-mix-ident floorplan-check-ident scan-shift-ident four-state-ident \
-                random-start-ident sram-latency-ident metal-diff compare-figures-ident
+                random-start-ident sram-latency-ident metal-diff mask-diff compare-figures-ident
 IDENT_HANDOFF_SETTINGS = HANDOFF=$(IDENT_HANDOFF) HANDOFF_SOURCE=$(IDENT) HANDOFF_REFERENCE=$(SIGNOFF)/ident \
                          SRAM_LATENCY_FLOOR="$(SRAM_FLOOR)" HANDOFF_SETUP_MARGINS="$(IDENT_SETUP_MARGINS)"
 
-# The router's timer reads the revision's new ring paths, which run through
-# spares on long M2 to M4 wires, up to 2.1 ps shorter than the sign-off timer
-# (Run 022), so the setup tables of the ring inputs in its models carry
-# 2.5 ps more, to stay on the pessimistic side.
+# The worst ring input paths end through a revision bit gate whose tie input
+# is 0, which holds off the arcs of its select input. The sign-off timer
+# still takes the slew of those arcs at the gate's output, and the router's
+# timer, which writes the models, does not, so the models read these paths
+# up to 2.1 ps short (Run 024). Their setup tables carry 2.5 ps more.
 IDENT_SETUP_MARGINS := --setup-margin ring_in=2.5 --setup-margin ring_in_valid=2.5 --setup-margin ring_node_id=2.5
 
 clock-report-ident: private BUILD := $(IDENT)
@@ -713,21 +742,33 @@ $(IDENT_SPARE_REPORT): $(IDENT)/6_final.def scripts/spare_report.py
 	python3 scripts/spare_report.py $< --report $@
 
 handoff-ident: $(IDENT)/6_final.gds
-	$(MAKE) --no-print-directory $(IDENT_HELD) handoff $(IDENT_METAL_REPORT) $(IDENT_SPARE_REPORT) $(IDENT_HANDOFF_SETTINGS)
+	$(MAKE) --no-print-directory $(IDENT_HELD) handoff $(IDENT_METAL_REPORT) $(IDENT_MASK_REPORT) $(IDENT_SPARE_REPORT) \
+	    $(IDENT_HANDOFF_SETTINGS)
 
 handoff-check-ident:
 	$(MAKE) --no-print-directory $(IDENT_HELD) handoff-check-views $(IDENT_HANDOFF_SETTINGS)
+
+# The ring inputs' worst paths in the model session and in OpenROAD
+model-paths-ident:
+	$(MAKE) --no-print-directory $(IDENT_HELD) model-paths $(IDENT_HANDOFF_SETTINGS) \
+	    MODEL_PATH_PORTS="ring_in ring_in_valid ring_node_id" MODEL_PATH_CELLS="spare_g10_aoi22_1 spare_g08_inv1_0"
 
 signoff-ident: $(IDENT)/6_final.gds
 	signoff run $(IDENT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/ident
 
 # A later metal revision rehearsed with another revision byte, flipping one
-# 0 bit and one 1 bit: its layout and the frozen and equivalence checks
+# 0 bit and one 1 bit: its layout, the frozen and equivalence checks, and its
+# masks against the spare base and against the first revision
+REHEARSAL := build/ident_r12
+
 rehearsal:
+	$(MAKE) --no-print-directory ident
 	$(MAKE) --no-print-directory ident IDENT_REVISION=12
-	signoff run $(IDENT_CONFIG) -D ident=build/ident_r12 --only frozen,equiv -j $(NUM_THREADS) \
+	signoff run $(IDENT_CONFIG) -D ident=$(REHEARSAL) --only frozen,equiv -j $(NUM_THREADS) \
 	    --out $(SIGNOFF)/rehearsal
 	python3 scripts/checks_passed.py --pending signoff/pending $(SIGNOFF)/rehearsal frozen equiv
+	$(call mask_diff,$(SPARE)/6_final.gds,$(REHEARSAL)/6_final.gds,$(REHEARSAL)/masks_spare.txt)
+	$(call mask_diff,build/ident/6_final.gds,$(REHEARSAL)/6_final.gds,$(REHEARSAL)/masks_ident.txt)
 
 ident-checks: $(IDENT)/6_final.gds
 	@failed=""; \
@@ -739,6 +780,11 @@ ident-checks: $(IDENT)/6_final.gds
 
 metal-diff-bad: $(SPARE)/6_final.def $(IDENT)/6_final.def
 	python3 tests/cases/metal_diff_bad.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# The mask comparison against an M1 rectangle added and an M5 shape moved
+mask-diff-bad: $(SPARE)/6_final.gds $(IDENT)/6_final.gds
+	$(PYTHON_EXE) tests/cases/mask_diff_bad.py --base $(SPARE)/6_final.gds --revision $(IDENT)/6_final.gds \
+	    --layer-map $(MASK_LAYER_MAP) $(MASK_EXTRA_LAYERS) --threads $(NUM_THREADS)
 
 # The delta's proof against bad deltas, at both revisions
 ident-delta-bad: $(IDENT)/1_synth.v $(SPARE)/6_final.v
@@ -930,6 +976,33 @@ $(HANDOFF)/lib/$(DESIGN)_%.lib: $(HANDOFF)/sdc/$(DESIGN)_func_%.sdc $(HANDOFF_SP
 	$(call route,flow/handoff.tcl,7_handoff_model_$*,$(HANDOFF_SETTINGS) HANDOFF_STEP=model HANDOFF_CORNER=$* \
 	    ROUTER_TIMER_SETTINGS=$(abspath $(ROUTER_TIMER_SETTINGS)))
 	python3 scripts/model_margin.py $@ --margin $(MODEL_MARGIN) $(HANDOFF_SETUP_MARGINS)
+
+# The worst path from each port of MODEL_PATH_PORTS at each corner, as the
+# router's timer reads it in the model session and as OpenROAD reads it,
+# side by side stage by stage: the cause of a model margin. The cells of
+# MODEL_PATH_CELLS get their slews, held arcs and arc delays as well.
+MODEL_PATH_PORTS ?=
+MODEL_PATH_CELLS ?=
+
+MODEL_PATH_TABLES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/paths_router_$(corner).txt \
+                                                         $(HANDOFF)/checks/paths_flat_$(corner).txt)
+
+$(HANDOFF)/checks/paths_router_%.txt: $(HANDOFF)/lib/$(DESIGN)_%.lib FORCE
+	@test -n "$(MODEL_PATH_PORTS)" || { echo "model-paths: MODEL_PATH_PORTS names no port"; exit 1; }
+	$(call route,flow/handoff.tcl,7_handoff_paths_router_$*,$(HANDOFF_SETTINGS) HANDOFF_STEP=paths \
+	    HANDOFF_PATHS_FROM=db HANDOFF_CORNER=$* HANDOFF_PATHS_PORTS="$(MODEL_PATH_PORTS)" \
+	    HANDOFF_PATHS_CELLS="$(MODEL_PATH_CELLS)" HANDOFF_PATHS_REPORT=$(abspath $@) ROUTER_TIMER_SETTINGS=$(abspath $(ROUTER_TIMER_SETTINGS)))
+
+$(HANDOFF)/checks/paths_flat_%.txt: $(HANDOFF)/lib/$(DESIGN)_%.lib FORCE
+	@test -n "$(MODEL_PATH_PORTS)" || { echo "model-paths: MODEL_PATH_PORTS names no port"; exit 1; }
+	$(call handoff_session,7_handoff_paths_flat_$*,HANDOFF_STEP=paths HANDOFF_CORNER=$* \
+	    HANDOFF_PATHS_PORTS="$(MODEL_PATH_PORTS)" HANDOFF_PATHS_CELLS="$(MODEL_PATH_CELLS)" \
+	    HANDOFF_PATHS_REPORT=$(abspath $@))
+
+model-paths: $(MODEL_PATH_TABLES)
+	python3 scripts/model_paths.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+	    $(HANDOFF)/checks/paths_router_$(corner).txt $(HANDOFF)/checks/paths_flat_$(corner).txt) \
+	    --table $(HANDOFF)/checks/paths.txt
 
 # Clock figures of the tag and bitmap banks at each corner
 CLOCK_GROUPS_REPORT := $(HANDOFF)/clock/$(DESIGN)_clock_groups.rpt

@@ -63,6 +63,11 @@ built     = "build/handoff_ident/lef/cunene_fic.lef"
 committed = "views/ident/cunene_fic_*.lib"
 built     = "build/handoff_ident/lib/cunene_fic_*.lib"
 
+# The mask change list against the spare base
+[[rebuilt]]
+committed = "views/ident/cunene_fic_masks.txt"
+built     = "build/handoff_ident/metal/cunene_fic_masks.txt"
+
 # ------------------------------------------------------------------------------
 # Size of the change
 # ------------------------------------------------------------------------------

@@ -586,7 +586,8 @@ in Run 021, and the metal revision and its rehearsal in Run 022. Run 023
 built and judged both layouts and the rehearsal again from a clean checkout
 of ``6febbc8``, with the same results in every row: the spare base signed
 off with its release run, and the metal revision open on the M1 item of
-row S1 alone, which signoff 1.6d still counts.
+row S1 alone, which signoff 1.6d still counts. Run 024, from a clean checkout
+of ``2a73605``, repeated them.
 
 ====  ========  ==============================  ==============================  ========================  ========================
 Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
@@ -649,3 +650,25 @@ metal revision that reconnects a cell pin can pass it with M1 held; the
 item is a tool row in ``signoff/pending``, and the layer report
 (``scripts/metal_diff.py``) shows the M1 pads of all changed V1 vias inside
 cell pins, so the M1 mask does not change.
+
+Run 024 added the mask comparison (``scripts/mask_diff.py``), which
+compares the GDS files of the spare base and the metal revision layer by
+layer with the cells flattened and the shapes merged. It found V1, M2, V2,
+M3, V3 and M4 changed and every other layer of the kit's map unchanged, on
+the revision and on the rehearsal, and ``make mask-diff-bad`` shows it
+failing on an added M1 box, an M5 wire moved by a site and a layer that the
+map does not name. Its weaknesses are listed here. Labels are compared by
+string and place only, shapes of zero area vanish in the merge, and a layer
+that the kit's map lists after V9 (the Vt, SDT and boundary layers) is
+reported as a held layer rather than a base layer, although either fails the
+check. The GDS merge writes the DEF region ``ring_west`` on 31/0, which the
+map does not name, so the make target names it and compares it as a held
+layer.
+
+Run 024 also traced the metal revision's 2.5 ps model margin on the ring
+inputs (``make model-paths-ident``). Every wire, pin load and arc delay of
+the worst paths agrees between the model session and flat timing up to the
+revision bit gate ``spare_g10_aoi22_1``. Its B2 input is tied to 0, so both
+timers disable the arcs from B1, but the sign-off timer still takes their
+slew at the gate's output and the router's timer does not. The cause lies in
+the two timers, so the margin stays.

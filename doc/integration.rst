@@ -90,17 +90,51 @@ its layer report (``metal/cunene_fic_metal_revision.txt``), with the shapes
 changed on each layer and the routed length of each changed net.
 
 The metal revision's timing models carry 2.5 ps more setup on ``ring_in``,
-``ring_in_valid`` and ``ring_node_id`` than the other views' 0.25 ps margin,
-because the router's timer, which writes the models, reads the revision's
-new ring paths through the spares up to 2.1 ps shorter than flat timing
-does (Run 022). With it every model figure is on the pessimistic side,
-within 1.3 ps at these ports.
+``ring_in_valid`` and ``ring_node_id`` than the other views' 0.25 ps margin.
+The worst path of each of these ports ends at ``read_buffer[14]`` through
+the revision bit gate ``spare_g10_aoi22_1``, whose tie input B2 is 0, so
+that its B1 input (the group 6 select) cannot switch the output and both
+timers disable the arcs from B1. The sign-off timer still takes the slew of
+those arcs at the output, 59.9 ps at SS, where the router's timer, which
+writes the models, takes only the slew of the arcs that can switch,
+50.3 ps. Every wire, pin load and arc delay up to that gate is the same in
+both. The slower slew makes the next inverter 2.0 ps slower, and the
+register's setup 0.4 ps longer, so flat timing reads these paths 2.3 ps
+longer than the model session at SS, 2.3 ps at TT and 1.5 ps at FF
+(``make model-paths-ident``, Run 024). The difference lies in the two timers
+and not in the views, so the margin stays. With it every model figure is on
+the pessimistic side, within 1.3 ps at these ports.
 
-The metal revision changes the masks of V1, M2, V2, M3, V3 and M4 alone,
-against the spare base: 180 V1 vias added and 143 removed, all on cell pins,
-and wires and vias of 83 nets on M2 to M4 (Run 022). The base layers, M1 and
-V4 to the top layer are those of the spare base, so a chip built on the
-spare base's base layer set takes the revision with six new masks.
+The mask change list (``metal/cunene_fic_masks.txt``, committed in
+``views/ident/``) compares the GDS of the metal revision with that of the
+spare base, layer by layer for every layer of the kit's layer map, with the
+cells flattened and the shapes merged. It is written by ``make mask-diff``,
+which fails if a layer outside V1, M2, V2, M3, V3 and M4 differs, if a layer
+cannot be read, or if a GDS holds a layer that the map does not name. Its
+summary, quoted below from Run 024, is the list of masks that the revision
+changes.
+
+.. code-block:: text
+
+   layer     purpose               GDS      state          XOR area  XOR poly  base poly   rev poly  base txt   rev txt   labels
+   M1        drawing                19/0    unchanged         0.000         0     390582     390582         0         0        0
+   V1        drawing                21/0    changed           0.088       273    2841090    2841127         0         0        0
+   M2        drawing                20/0    changed           0.989       333     203954     204055         0         0        0
+   V2        drawing                25/0    changed           0.142       437     240232     240325         0         0        0
+   M3        drawing                30/0    changed           8.575       415     125760     125984         0         0        0
+   V3        drawing                35/0    changed           0.210       487      99719     100074         0         0        0
+   M4        drawing                40/0    changed          19.176       219      70048      70208         0         0        0
+   V4        drawing                45/0    unchanged         0.000         0      81776      81776         0         0        0
+   M5        drawing                50/0    unchanged         0.000         0      22456      22456         0         0        0
+   Masks changed: V1 M2 V2 M3 V3 M4
+   Masks held: well fin Gate Dummy GCut Active Nselect Pselect LIG LISD V0 M1 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 SDT SLVT LVT SRAMDRC BOUNDARY TEXT SRAMVT P_SUB Die 235/0 REGIONS
+   mask diff: PASS, masks changed V1 M2 V2 M3 V3 M4, 34 masks held, 109 layer/datatype pairs compared
+
+The base layers, M1 and V4 to the top layer are those of the spare base, so
+a chip built on the spare base's base layer set takes the revision with six
+new masks. The layer report (``metal/cunene_fic_metal_revision.txt``)
+compares the DEFs and names the nets: 180 V1 vias added and 143 removed, all
+on cell pins, and wires and vias of 83 nets on M2 to M4.
 
 ==================================  ===========================================
 View                                File in ``build/handoff/``

@@ -1315,6 +1315,11 @@ layout that is kept, and ``scripts/tap_violations.py`` fails on any other.
 The taps' wiring joins their hosts' when the routing is spliced in.
 ``scripts/metal_diff.py`` lists the shapes changed by layer and the routed
 length of every changed net, and fails on a change outside V1 to M4.
+``scripts/mask_diff.py`` compares the revision's GDS with the spare base's
+for every layer and datatype of the kit's layer map, with the cells
+flattened and the shapes merged, and writes the mask change list. It fails
+on a change outside V1 to M4, on a layer that cannot be read and on a layer
+that the map does not name.
 
 14.5 Targets
 ------------

@@ -113,3 +113,12 @@ tool row, judged again with signoff 1.6d), and every project check passed;
 the spare base's release run passed, the metal revision's failed on the same
 item, and ``make handoff-check`` and the rehearsal were run
 (``023_release_1_3_clean.rst``). Its figures equal Runs 021 and 022's.
+
+Run 024 is release 1.3 from a clean checkout of ``2a73605``: ``make
+signoff`` rebuilt all five layouts to Run 023's final DEFs byte for byte,
+gave ``SIGNOFF PASS`` on four configurations and ``SIGNOFF OPEN`` on the
+metal revision (the frozen M1 tool row), and every project check passed,
+the new mask comparison among them; the five parts of ``make
+handoff-check``, the rehearsal, the mask comparison's bad-input cases and
+the model path report of the ring inputs were run
+(``024_release_1_3.rst``). Its figures equal Run 023's.

@@ -1,0 +1,146 @@
+.. ============================================================================
+.. releases.rst : release history of Cunene-FIC
+.. ============================================================================
+
+===========================
+Cunene-FIC Release History
+===========================
+
+Every release of Cunene-FIC is listed below with its commit, the run that
+made it from a clean checkout, what it changed and what it left open. The
+run records are in ``runs/``. Each release after 1.0 keeps the outline of
+RTL freeze (commit ``4fe35da``): a die of 264.708 x 166.320 um around a
+core of 262.548 x 164.160 um, with the pins at the same places and in the
+same order.
+
+The final DEFs of the layouts are named by the first eight digits of their
+MD5 in the table below. Every clean-checkout run since Run 018 rebuilt each
+layout of its day to these files byte for byte, and Run 024 rebuilt all
+five.
+
+=====================  ===================================  ==========
+Layout                 Configuration                        Final DEF
+=====================  ===================================  ==========
+Release 1.0            ``signoff/cunene_fic.toml``          41ad9d55
+Release 1.1            ``signoff/cunene_fic_strict.toml``   0e726e02
+1.333 GHz grade        ``signoff/cunene_fic_1333.toml``     3ae4d245
+Spare base             ``signoff/cunene_fic_spare.toml``    50681fb1
+Metal revision 1       ``signoff/cunene_fic_ident.toml``    3f3a6a3f
+=====================  ===================================  ==========
+
+1 Release 1.0
+=============
+
+Release 1.0 is commit ``b11091e`` (Run 011, ``runs/011_release.rst``). It
+is the first layout of the block: three hash lanes and 16 SRAM macros, flat
+in ASAP7 at 1.125 GHz (889 ps). ``make signoff``, ``make handoff-check``
+and the release run of the sign-off command were run from a clean checkout,
+and the sign-off gave ``SIGNOFF PASS``. Two hand-off checks failed (review
+rows H1 and H2): the functional port slacks of the constraints and the shift
+mode paths did not match sign-off.
+
+2 Release 1.0.1
+===============
+
+Release 1.0.1 is commit ``09d5d42`` (Run 012, ``runs/012_handoff_views.rst``,
+recorded in ``844ecd5``). It keeps the layout of release 1.0 and mends its
+hand-off views. The parasitics and constraints are written by OpenROAD from
+the final DEF, as sign-off reads them, and the register view with the clock
+gate condition mended is read in every hand-off session. All 899 port paths
+of both modes match sign-off within 0.00 ps at SS, and every model figure is
+0.13 to 0.75 ps pessimistic. Rows H1 and H2 were closed.
+
+Left open: mutants of other draws that no port can show (review rows M1 and
+M2), four of them on reasoning rather than a proof; the DRC deck judges 92
+of 459 windows a run and names none; the kit's clock gate view passes no
+rising edge in OpenSTA while its test enable is held (integration notes,
+section 2).
+
+3 Release 1.1
+=============
+
+Release 1.1 is commit ``5ab9220`` (Run 013, ``runs/013_strict_eco.rst``,
+recorded in ``2c1354c``), signed off from a clean checkout of ``4c00d23``.
+It adds the strict window (control bit 1) to the routed database of release
+1.0 as an ECO: three registers and 29 cells added, 7 removed, no cell moved
+or resized, on the outline and pins of release 1.0. Both configurations gave
+``SIGNOFF PASS``, and the strict window's review rows E1 to E4 were closed.
+
+Left open, beside the points of release 1.0.1: the ECO copied 14 decode
+gates that the layout holds in complement, because its planner reuses only
+nets of the same polarity; mutant 3 of seed 3 rests on reasoning, since its
+proof stopped at its depth limit.
+
+4 Release 1.2
+=============
+
+Release 1.2 is commit ``b75096c`` (Run 018, ``runs/018_release_1_2.rst``).
+It adds a second grade of release 1.1's function at 1.333 GHz (750 ps),
+built afresh from release 1.1's sources with no RTL change on release 1.1's
+outline and pins, with SLVT on 143 cells (0.30%) where timing is short. The
+picture below shows the grade's routed layout (Run 017, ``make
+picture-grade``): the macro band along the north edge with the tag banks in
+the west and the bitmap banks in the east, the fill and hash logic in the
+south-west, the slot select guide under the bitmap banks, and the port pins
+on the south edge.
+
+.. image:: layout_1333.png
+   :width: 640
+   :alt: routed layout of the 1.333 GHz grade of cunene_fic
+
+Left open: the grade's sign-off was ``SIGNOFF OPEN``. The bench's reload
+test wrote the key and the base during the table clear, which at 750 ps
+ends before its base write, so the test stopped on its own sequence check,
+and four rows of ``tb/pending`` held the runs that need it. The slot select
+guide did not shorten the bitmap read, which is bound by its logic depth
+(Run 015).
+
+5 Release 1.2.1
+===============
+
+Release 1.2.1 is commit ``99b7426`` (Run 020, ``runs/020_release_1_2_1.rst``).
+It changes the bench, not the design: the reload test's two openings are
+timed to fit the clear at 750 and 889 ps, and ``make reload-bad`` shows the
+sequence checks failing on delayed writes. Release 1.0, release 1.1 and the
+grade all gave ``SIGNOFF PASS`` from a clean checkout, with their release
+runs, and ``tb/pending`` was removed. Since this release ``make signoff``
+fails unless every verdict is ``SIGNOFF PASS``.
+
+6 Release 1.3
+=============
+
+Release 1.3 is commit ``2a73605`` (Run 024,
+``runs/024_release_1_3.rst``). It gives release 1.1 a base of spare cells
+and makes the first metal-only change on it (Cunene-FIC Specification,
+section 14).
+
+The spare base, ``cunene_fic_spare``, is an ECO on release 1.1's routed
+database. It adds 38 groups of 19 spares and 2 tie cells (722 spares, 1.54%
+of the placed logic cells), routes the tie nets on M2 to M4 with every other
+net held, and moves, removes or resizes no cell of release 1.1. Its timing,
+power, IR drop and clock tree equal release 1.1's. The picture below shows
+it with the wiring hidden (Run 021, ``make picture-spare``): the 38 spare
+groups, in green, at a 42 um pitch in the south logic and in the macro
+channels and at twice that density over the ring node and crossing in the
+south-west. The spare base is signed off, and its release run passed.
+
+.. image:: layout_spare.png
+   :width: 640
+   :alt: spare groups of the spare base of release 1.3
+
+The metal revision, ``cunene_fic_ident``, adds the identity read on ring
+group 6 (Cunene-FIC Interface, section 6.4). It reconnects 38 spares and
+changes the masks of V1, M2, V2, M3, V3 and M4 alone, as the mask change
+list from the two GDS files shows. It is proved equivalent to the
+synthesized RTL of release 1.3, passes the bench, every other check of the
+sign-off command and every project check, and changes no cell.
+
+Left open: the metal revision is not signed off. The sign-off command's
+frozen check names a via by its bottom layer, so each changed V1 via counts
+as a change on M1, and with M1 held the item fails (``tool:`` row in
+``signoff/pending``). The layer report and the mask comparison stand in for
+it. The verdict is ``SIGNOFF OPEN``, its release run fails on that item, and
+``make signoff`` fails on that verdict alone. The models of the metal revision carry 2.5 ps more
+setup on the ring inputs, because sign-off's timer takes the slew of arcs
+that a tie cell holds off at a gate output and the router's timer does not
+(integration notes, section 2).

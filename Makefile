@@ -43,7 +43,11 @@ include tools/make.mk
         floorplan-check-ident scan-shift-ident four-state-ident random-start-ident sram-latency-ident compare-figures-ident \
         handoff-ident handoff-check-ident model-paths model-paths-ident signoff-ident rehearsal ident-checks spare spare-flops-bad spare-report-bad spare-report clock-report-spare vt-mix-spare floorplan-check-spare \
         scan-shift-spare four-state-spare random-start-spare sram-latency-spare handoff-spare handoff-check-spare \
-        picture-spare picture-release signoff-spare spare-checks
+        picture-spare picture-release signoff-spare spare-checks \
+        compact-synth compact-floorplan compact-place compact-cts compact-route compact-eco compact compact-global-route compact-band-route compact-channels picture-compact-congestion \
+        clock-report-compact vt-mix-compact floorplan-check-compact floorplan-bad-compact scan-shift-compact four-state-compact \
+        random-start-compact sram-latency-compact spare-report-compact signoff-compact early-compact handoff-compact \
+        handoff-check-compact picture-compact compact-checks
 
 all: gds
 
@@ -795,6 +799,217 @@ ident-src:   $(IDENT_SRC)/patched
 ident-synth: $(IDENT)/1_synth.v
 
 # ------------------------------------------------------------------------------
+# Compact derivative (release 1.4)
+# ------------------------------------------------------------------------------
+
+# Release 1.1's patched sources, implemented afresh at 889 ps on the compact
+# outline of flow/compact.tcl in a build folder of its own: synthesis,
+# floorplan, a trial placement for the spare plan, the spare groups as fixed
+# cells, placement, scan, tree, routing, ECO and finish. Hold repair also
+# reads the shift constraints after the tree, after global routing and in
+# the ECO stage.
+COMPACT          := build/$(DESIGN)_compact
+COMPACT_STAMPS   := $(COMPACT)/stamps
+COMPACT_OUTLINE  := flow/compact.tcl
+COMPACT_SETTINGS  = FLOW_OUTLINE=$(notdir $(COMPACT_OUTLINE)) FLOW_SHIFT_SDC=$(abspath constraints/$(DESIGN).shift.sdc)
+COMPACT_PLAN     := $(COMPACT)/spare.plan
+# The spare base's 42 um grid gave 38 groups (1.54% of the logic cells) on
+# release 1.1's 44,026 um2 die. The same logic on the compact die needs as
+# many groups, which a 35 um grid gives; the reach and the mix are the base's.
+COMPACT_SPARE_PITCH := 35
+COMPACT_SPARE_SCRIPTS := flow/spare_fixed.tcl scripts/spare_plan.py scripts/spare_report.py
+COMPACT_CTS      ?=
+COMPACT_ROUTE    ?=
+# Hold at the SRAM inputs at FF bounds the SRAM clock latency tolerated: at
+# the constraints' 8 ps the tag banks tolerated 13 ps, under the floor of
+# 14 ps, so the ECO repairs hold at the SRAM clock pins with 16 ps more.
+COMPACT_ECO      ?= ECO_SRAM_HOLD_UNCERTAINTY=24
+COMPACT_FINAL_FROM ?= 5_2_eco
+
+$(COMPACT)/%: private BUILD := $(COMPACT)
+$(COMPACT)/%: private LOGS  := $(COMPACT)/logs
+
+$(COMPACT_STAMPS)/synth.sha: $(STRICT_SRC)/patched FORCE
+	@$(STAMP) $@ --text "LANES=$(LANES)" --text "$(SYNTHESIS_VERSION)" \
+	    $(STRICT_RTL) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/make.mk
+
+$(COMPACT)/1_synth.v: private RTL_FILES = $(STRICT_RTL)
+$(COMPACT)/1_synth.v: $(COMPACT_STAMPS)/synth.sha
+	$(call synthesize,$(FUNC_SDC))
+
+$(COMPACT_STAMPS)/floorplan.sha: $(COMPACT)/1_synth.v FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS)' $< $(FLOORPLAN_SCRIPTS) $(COMPACT_OUTLINE) tools/make.mk
+
+$(COMPACT)/2_floorplan.odb $(COMPACT)/2_floorplan.def &: $(COMPACT_STAMPS)/floorplan.sha
+	$(call route,flow/floorplan.tcl,2_floorplan,$(COMPACT_SETTINGS))
+
+# The spare plan comes from a trial placement without spares, and the
+# groups then stand as fixed cells before the real global placement.
+$(COMPACT_STAMPS)/spare_trial.sha: $(COMPACT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS)' $< $(PLACE_SCRIPTS) $(COMPACT_OUTLINE) $(SDC_FILES) tools/make.mk
+
+$(COMPACT)/3_spare_trial.def: $(COMPACT_STAMPS)/spare_trial.sha
+	$(call route,flow/place.tcl,3_spare_trial,PLACE_STAGE=trial $(COMPACT_SETTINGS))
+
+$(COMPACT_STAMPS)/spare_plan.sha: $(COMPACT)/3_spare_trial.def FORCE
+	@$(STAMP) $@ --text "PITCH=$(COMPACT_SPARE_PITCH)" $< scripts/spare_plan.py scripts/spare_report.py
+
+$(COMPACT_PLAN): $(COMPACT_STAMPS)/spare_plan.sha
+	python3 scripts/spare_plan.py --early --pitch $(COMPACT_SPARE_PITCH) --def $(COMPACT)/3_spare_trial.def --plan $@ \
+	    $(foreach lef,asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef))
+
+$(COMPACT_STAMPS)/place_global.sha: $(COMPACT)/2_floorplan.odb $(COMPACT_PLAN) FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS)' $< $(COMPACT_PLAN) $(PLACE_SCRIPTS) \
+	    $(COMPACT_OUTLINE) $(COMPACT_SPARE_SCRIPTS) $(SDC_FILES) tools/make.mk
+
+$(COMPACT)/3_place_global.odb $(COMPACT)/3_place_global.def &: $(COMPACT_STAMPS)/place_global.sha
+	$(call route,flow/place.tcl,3_place_global,PLACE_STAGE=global FLOW_SPARE_PLAN=$(abspath $(COMPACT_PLAN)) $(COMPACT_SETTINGS))
+
+$(COMPACT_STAMPS)/place_detail.sha: $(COMPACT)/3_place_global.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS)' $< $(PLACE_SCRIPTS) $(COMPACT_OUTLINE) $(SDC_FILES) tools/make.mk
+
+$(COMPACT)/3_place_detail.odb $(COMPACT)/3_place_detail.def $(COMPACT)/3_place_detail.v &: $(COMPACT_STAMPS)/place_detail.sha
+	$(call route,flow/place.tcl,3_place_detail,PLACE_STAGE=detail $(COMPACT_SETTINGS))
+
+$(COMPACT_STAMPS)/cts.sha: $(COMPACT)/3_place_detail.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS) $(COMPACT_CTS)' $< $(CTS_SCRIPTS) $(COMPACT_OUTLINE) $(SDC_FILES) tools/make.mk
+
+$(COMPACT)/4_cts.odb $(COMPACT)/4_cts.def &: $(COMPACT_STAMPS)/cts.sha
+	$(call route,flow/cts.tcl,4_cts,$(COMPACT_SETTINGS) $(COMPACT_CTS))
+
+$(COMPACT_STAMPS)/route.sha: $(COMPACT)/4_cts.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS) $(COMPACT_ROUTE)' $< $(ROUTE_SCRIPTS) $(COMPACT_OUTLINE) $(SDC_FILES) tools/make.mk
+
+$(COMPACT)/5_route.odb $(COMPACT)/5_route.def &: $(COMPACT_STAMPS)/route.sha
+	$(call route,flow/route.tcl,5_route,$(COMPACT_SETTINGS) $(COMPACT_ROUTE))
+
+$(COMPACT_STAMPS)/eco.sha: $(COMPACT)/5_route.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(COMPACT_SETTINGS) $(COMPACT_ECO)' $< $(ECO_SCRIPTS) $(COMPACT_OUTLINE) $(SDC_FILES) tools/make.mk
+
+$(COMPACT)/5_2_eco.odb $(COMPACT)/5_2_eco.def &: $(COMPACT_STAMPS)/eco.sha
+	$(call route,flow/eco.tcl,5_2_eco,$(COMPACT_SETTINGS) $(COMPACT_ECO))
+
+$(COMPACT_STAMPS)/final.sha: $(COMPACT)/$(COMPACT_FINAL_FROM).odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "FINAL_FROM=$(COMPACT_FINAL_FROM)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(COMPACT)/6_final.odb $(COMPACT)/6_final.def $(COMPACT)/6_final.v $(COMPACT)/6_final.gds &: $(COMPACT_STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=$(COMPACT_FINAL_FROM) $(FINAL_VARIABLES))
+
+compact-synth:     $(COMPACT)/1_synth.v
+compact-floorplan: $(COMPACT)/2_floorplan.def
+compact-place:     $(COMPACT)/3_place_detail.def
+compact-cts:       $(COMPACT)/4_cts.def
+compact-route:     $(COMPACT)/5_route.def
+compact-eco:       $(COMPACT)/5_2_eco.def
+compact:           $(COMPACT)/6_final.gds
+
+# The global route alone, to judge congestion and timing before detailed routing
+compact-global-route: private BUILD := $(COMPACT)
+compact-global-route: private LOGS  := $(COMPACT)/logs
+compact-global-route: $(COMPACT)/4_cts.odb
+	$(call route,flow/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1 $(COMPACT_SETTINGS) $(COMPACT_ROUTE))
+
+# The macro band alone in detailed routing, after the global route and its
+# repair, with its router markers and global route edges counted by pin
+# channel: a floorplan is judged by it before the whole block is routed.
+compact-band-route: private BUILD := $(COMPACT)
+compact-band-route: private LOGS  := $(COMPACT)/logs
+compact-band-route: compact-global-route
+	$(call route,flow/band_route.tcl,5_band_route,$(COMPACT_SETTINGS))
+	python3 scripts/channel_report.py --def $(COMPACT)/5_1_grt.def --congestion $(COMPACT)/5_1_grt_congestion.rpt \
+	    --drc $(COMPACT)/5_band_route_drc.rpt --report $(COMPACT)/channels_band.txt
+
+# Each pin channel after the route stage: its cells and density, the macro
+# pins that face it, the global route's edges over capacity after repair and
+# the router's markers. It reads the database that the route stage writes
+# before its detailed route, so it also reports a route that failed.
+compact-channels:
+	python3 scripts/channel_report.py --def $(COMPACT)/5_1_grt.def --congestion $(COMPACT)/5_1_grt_congestion.rpt \
+	    --drc $(COMPACT)/5_route_drc.rpt --report $(COMPACT)/channels.txt
+
+# The congestion picture of a floorplan: OpenROAD's global route of the
+# placed and clock-tree DEF, as a heat map
+picture-compact-congestion: private LOGS := $(COMPACT)/logs
+picture-compact-congestion: $(COMPACT)/4_cts.def
+	PICTURE_CONGESTION=1 $(call draw_picture,$<,$(COMPACT)/congestion.png,717)
+
+# Project checks of the derivative's layout, with its own floorplan outline,
+# chain table and spare report, release 1.1's patched RTL, and its own
+# sign-off run
+COMPACT_CONFIG  := signoff/$(DESIGN)_compact.toml
+COMPACT_HANDOFF := build/handoff_compact
+COMPACT_CHECKS  := clock-report-compact vt-mix-compact floorplan-check-compact scan-shift-compact four-state-compact \
+                   random-start-compact sram-latency-compact spare-report-compact
+COMPACT_HELD    := $(foreach file,2_floorplan.def 3_place_global.scan.rpt 3_place_detail.def 6_final.def 6_final.v 6_final.odb 6_final.gds,-o $(COMPACT)/$(file))
+COMPACT_SPARE_REPORT := $(COMPACT_HANDOFF)/spare/$(DESIGN)_spare_report.txt
+
+COMPACT_HANDOFF_SETTINGS = HANDOFF=$(COMPACT_HANDOFF) HANDOFF_SOURCE=$(COMPACT) HANDOFF_REFERENCE=$(SIGNOFF)/compact \
+                           SRAM_LATENCY_FLOOR="$(SRAM_FLOOR)"
+
+clock-report-compact: private BUILD := $(COMPACT)
+clock-report-compact: $(COMPACT)/6_final.def
+	$(call clock_report,$<)
+
+vt-mix-compact: $(COMPACT)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+# The floorplan check holds the compact outline, and the channel straps
+floorplan-check-compact: $(COMPACT)/2_floorplan.def $(COMPACT)/3_place_detail.def
+	python3 scripts/check_floorplan.py --outline compact --floorplan $(COMPACT)/2_floorplan.def --placed $(COMPACT)/3_place_detail.def
+
+# The floorplan check against a moved pin, a grown outline and the straps of
+# release 1.1's pitch on the compact core
+floorplan-bad-compact: $(COMPACT)/2_floorplan.def $(COMPACT)/3_place_detail.def
+	python3 tests/cases/floorplan_bad.py --outline compact --floorplan $(COMPACT)/2_floorplan.def \
+	    --placed $(COMPACT)/3_place_detail.def --out $(COMPACT)/tests
+
+scan-shift-compact: $(COMPACT)/6_final.v
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/scan_shift.sh $< $(COMPACT)/3_place_global.scan.rpt
+
+four-state-compact: $(COMPACT)/6_final.v $(STRICT_SRC)/patched
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(STRICT_SRC)/rtl $<
+
+random-start-compact: $(STRICT_SRC)/patched
+	SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	    scripts/random_start.sh $(STRICT_SRC)/tb/runs.txt $(COMPACT)/random_start $(STRICT_RTL) \
+	    $(sort $(wildcard $(STRICT_SRC)/rtl/models/*.sv)) $(STRICT_SRC)/tb/cunene_fic_tb.sv
+
+sram-latency-compact: $(COMPACT)/6_final.def
+	$(MAKE) --no-print-directory $(COMPACT_HELD) sram-latency $(COMPACT_HANDOFF_SETTINGS)
+
+# The spare report of the derivative is a hand-off view
+$(COMPACT_SPARE_REPORT): $(COMPACT)/6_final.def scripts/spare_report.py
+	mkdir -p $(@D)
+	python3 scripts/spare_report.py $< --report $@
+
+spare-report-compact: $(COMPACT_SPARE_REPORT)
+
+signoff-compact: $(COMPACT)/6_final.gds
+	signoff run $(COMPACT_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/compact
+
+early-compact: $(COMPACT)/3_place_detail.def
+	signoff run $(COMPACT_CONFIG) --early $< --out $(SIGNOFF)/early_compact
+
+handoff-compact: $(COMPACT)/6_final.gds
+	$(MAKE) --no-print-directory $(COMPACT_HELD) handoff $(COMPACT_SPARE_REPORT) $(COMPACT_HANDOFF_SETTINGS)
+
+handoff-check-compact:
+	$(MAKE) --no-print-directory $(COMPACT_HELD) handoff-check-views $(COMPACT_HANDOFF_SETTINGS)
+
+# The derivative at the scale of release 1.1's picture (800 px for 264.7 um)
+picture-compact: private LOGS := $(COMPACT)/logs
+picture-compact: $(COMPACT)/6_final.def
+	$(call draw_picture,$<,doc/layout_compact.png,717)
+
+compact-checks: $(COMPACT)/6_final.gds
+	@failed=""; \
+	for check in $(COMPACT_CHECKS); do \
+	    $(MAKE) --no-print-directory $(STRICT_HELD) $(COMPACT_HELD) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Compact derivative checks failed:$$failed"; exit 1; fi; \
+	echo "Compact derivative checks passed"
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
@@ -851,16 +1066,17 @@ HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 
 # the ECO and signed off with its own configuration. The 1.333 GHz grade of
 # release 1.2 is built afresh from release 1.1's sources, and release 1.3's
 # spare base and metal revision are ECOs on release 1.1's layout, each
-# signed off with its own configuration. Each has its own views. The sign-off
-# command exits 0 on OPEN, so the target reads each verdict and fails unless
-# all five are SIGNOFF PASS.
+# signed off with its own configuration. The compact derivative of release
+# 1.4 is built afresh from release 1.1's sources. Each has its own views.
+# The sign-off command exits 0 on OPEN, so the target reads each verdict and
+# fails unless all six are SIGNOFF PASS.
 STRICT_HELD := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
 
-# The five sign-off runs go two at a time, each with NUM_THREADS, and every
+# The six sign-off runs go two at a time, each with NUM_THREADS, and every
 # run is made even when another fails.
 SIGNOFF_JOBS    ?= 2
 SIGNOFF_CONFIGS := full:$(CONFIG) strict:$(STRICT_CONFIG) grade:$(GRADE_CONFIG) spare:$(SPARE_CONFIG) \
-                   ident:$(IDENT_CONFIG)
+                   ident:$(IDENT_CONFIG) compact:$(COMPACT_CONFIG)
 SIGNOFF_RUNS    := $(foreach pair,$(SIGNOFF_CONFIGS),signoff-run-$(word 1,$(subst :, ,$(pair))))
 
 signoff-run-%:
@@ -880,6 +1096,8 @@ signoff:
 	$(MAKE) handoff-spare
 	$(MAKE) ident
 	$(MAKE) handoff-ident
+	$(MAKE) compact
+	$(MAKE) handoff-compact
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || failed="$$failed signoff-runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -890,10 +1108,11 @@ signoff:
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) spare-checks || failed="$$failed spare-checks"; \
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) $(IDENT_HELD) ident-checks \
 	    || failed="$$failed ident-checks"; \
+	$(MAKE) --no-print-directory $(STRICT_HELD) $(COMPACT_HELD) compact-checks || failed="$$failed compact-checks"; \
 	python3 scripts/signoff_verdicts.py $(foreach pair,$(SIGNOFF_CONFIGS),$(SIGNOFF)/$(word 1,$(subst :, ,$(pair)))) \
 	    || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed, and all five configurations are signed off"
+	echo "Sign-off and project checks passed, and all six configurations are signed off"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -1047,8 +1266,9 @@ handoff-check-views: handoff
 	echo "Hand-off checks of $(HANDOFF) passed"
 
 # The views of release 1.0 against its sign-off, those of release 1.1
-# against the sign-off of the ECO, and those of the 1.333 GHz grade against
-# its own sign-off
+# against the sign-off of the ECO, and those of the 1.333 GHz grade, the
+# spare base, the metal revision and the compact derivative against their
+# own sign-offs
 handoff-check:
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-check-views || failed="$$failed release-1.0"; \
@@ -1057,6 +1277,7 @@ handoff-check:
 	$(MAKE) --no-print-directory handoff-check-grade || failed="$$failed grade-1333"; \
 	$(MAKE) --no-print-directory handoff-check-spare || failed="$$failed spare-base"; \
 	$(MAKE) --no-print-directory handoff-check-ident || failed="$$failed metal-revision"; \
+	$(MAKE) --no-print-directory handoff-check-compact || failed="$$failed compact"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
 
@@ -1106,7 +1327,7 @@ random-start:
 # build is a link into the machine's cache, so only its contents go.
 clean:
 	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(STRICT) $(STRICT_HANDOFF) $(GRADE) $(GRADE_HANDOFF) $(TIMER_LIB_DIR) \
-	    $(SPARE) $(SPARE_HANDOFF) build/ident* $(IDENT_HANDOFF) \
+	    $(SPARE) $(SPARE_HANDOFF) build/ident* $(IDENT_HANDOFF) $(COMPACT) $(COMPACT_HANDOFF) \
 	    build/sim build/random_start
 
 FORCE:

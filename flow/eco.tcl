@@ -106,6 +106,29 @@ repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0]
 source $flow_dir/modes.tcl
 repair_shift_hold [setting FLOW_SDC $root_dir/constraints/cunene_fic.func.sdc] [setting ECO_HOLD_MARGIN 0]
 
+# Where ECO_SRAM_HOLD_UNCERTAINTY is set, in ps, the SRAM clock pins get that
+# hold uncertainty in place of the constraints' own while hold is repaired
+# once more, so that the SRAM inputs keep the extra hold margin that the
+# SRAMs' internal clock latency needs at FF (Cunene-FIC Specification,
+# section 15.6). Nothing else sees it, and it is lifted before routing.
+set sram_hold [setting ECO_SRAM_HOLD_UNCERTAINTY ""]
+set sram_clock_pins {}
+if {$sram_hold ne ""} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property $pin is_register_clock]} { lappend sram_clock_pins $pin }
+        }
+    }
+    if {![llength $sram_clock_pins]} { error "ECO: no SRAM clock pin found for ECO_SRAM_HOLD_UNCERTAINTY" }
+    set_clock_uncertainty -hold $sram_hold $sram_clock_pins
+    puts "SRAM clock pins with $sram_hold ps of hold uncertainty: [llength $sram_clock_pins]"
+    report_worst_slack -min
+    repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0]
+}
+
 # Hold repair can leave a few ends in every round. Each one left gets a delay
 # cell of its own in front of its pin.
 set delay_cell [setting ECO_HOLD_CELL HB2xp67_ASAP7_75t_L]
@@ -119,6 +142,10 @@ foreach pin [concat [all_registers -data_pins] [all_outputs]] {
     incr mended
 }
 puts "Hold ends mended by hand: $mended"
+if {[llength $sram_clock_pins]} {
+    unset_clock_uncertainty -hold $sram_clock_pins
+    report_worst_slack -min
+}
 
 # Only new and resized cells move; the rest are locked around legalization.
 set locked {}

@@ -9,7 +9,8 @@ if {[info exists ::env(PLACE_STAGE)]} {
 switch $place_stage {
     global  { set stage_input 2_floorplan;    set stage_output 3_place_global }
     detail  { set stage_input 3_place_global; set stage_output 3_place_detail }
-    default { error "place: PLACE_STAGE must be global or detail" }
+    trial   { set stage_input 2_floorplan;    set stage_output 3_spare_trial }
+    default { error "place: PLACE_STAGE must be global, detail or trial" }
 }
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
@@ -38,7 +39,7 @@ foreach line [split $sdc_log "\n"] {
     }
 }
 
-if {$place_stage eq "global"} {
+if {$place_stage in {global trial}} {
 
     # --------------------------------------------------------------------------
     # Taps
@@ -203,10 +204,28 @@ if {$place_stage eq "global"} {
     }
 
     # --------------------------------------------------------------------------
+    # Spare groups
+    # --------------------------------------------------------------------------
+
+    # Where FLOW_SPARE_PLAN names a plan, its spare groups stand as fixed
+    # cells after the macros and taps, so that placement, the tree, repair
+    # and routing see them. The plan comes from a trial placement without
+    # them (PLACE_STAGE=trial), which writes its DEF and ends.
+    if {$place_stage eq "global" && [info exists ::env(FLOW_SPARE_PLAN)] && $::env(FLOW_SPARE_PLAN) ne ""} {
+        source $flow_dir/spare_fixed.tcl
+    }
+
+    # --------------------------------------------------------------------------
     # Global placement
     # --------------------------------------------------------------------------
 
     global_placement -timing_driven -routability_driven -density $place_density
+
+    if {$place_stage eq "trial"} {
+        write_def $build_dir/$stage_output.def
+        puts "Trial placement written for the spare plan"
+        exit 0
+    }
 
     # --------------------------------------------------------------------------
     # Scan chains
@@ -303,10 +322,30 @@ utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
     -generated_clocks -no_input_delay -no_output_delay
 set setup_log [utl::teeStringEnd]
+# A warning lists its pins on the lines after it. The only unclocked
+# registers allowed are the spare flops, whose clock pins are tied low; a
+# warning that lists any other pin is a fault.
+set warnings {}
 foreach line [split $setup_log "\n"] {
     if {[string match "Warning:*" $line]} {
-        lappend faults "check_setup: $line"
+        lappend warnings [list $line {}]
+    } elseif {[llength $warnings] && [regexp {^\s+(\S+)$} $line -> pin]} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
     }
+}
+foreach warning $warnings {
+    lassign $warning line pins
+    if {[string match "*unclocked register/latch pins*" $line] && [llength $pins]} {
+        set others {}
+        foreach pin $pins {
+            if {![regexp {^spare_g\d+_sdf_\d+/CLK$} $pin]} { lappend others $pin }
+        }
+        if {![llength $others]} {
+            puts "Unclocked spare flops, clock tied low: [llength $pins]"
+            continue
+        }
+    }
+    lappend faults "check_setup: $line"
 }
 
 # Macros: fixed, inside the core, on the manufacturing grid, no overlap

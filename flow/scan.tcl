@@ -96,6 +96,10 @@ if {$scan_step eq "swap"} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
+        # Spare flops have every input tied and are on no chain
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         set clock [source_port [$inst findITerm CLK]]
         if {$clock ni {clk ring_clk}} {
             error "scan: clock of [$inst getName] comes from no clock port"

@@ -95,6 +95,10 @@ set macro_tier_gap     0.192
 set tap_distance       25
 set tap_master         TAPCELL_ASAP7_75t_L
 
+# M5 straps of the core grid
+set m5_strap_pitch     5.40
+set m5_strap_offset    0.300
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
@@ -116,3 +120,13 @@ set ring_guide_w       30.0
 set ring_guide_h       50.0
 set scan_chains_main   8
 set scan_chains_ring   1
+
+# ------------------------------------------------------------------------------
+# Outline of a derivative
+# ------------------------------------------------------------------------------
+
+# FLOW_OUTLINE names a file in flow/ whose settings replace those above, such
+# as the compact derivative's outline and straps.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+    source $flow_dir/$::env(FLOW_OUTLINE)
+}

@@ -20,10 +20,21 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # Targets
 # ------------------------------------------------------------------------------
 
-UTILIZATION = 53.0
-DIE_UM = (264.708, 166.320)
-CORE_UM = (262.548, 164.160)
-UTILIZATION_TOLERANCE = 1.0
+# Each outline's held die and core, and its starting utilization with the
+# tolerance round it. The release outline is that of releases 1.0 to 1.3; the
+# compact derivative's settings replace setup.tcl's from flow/compact.tcl.
+OUTLINES = {
+    "release": {"utilization": 53.0, "tolerance": 1.0, "die": (264.708, 166.320), "core": (262.548, 164.160),
+                "overlay": None},
+    "compact": {"utilization": 68.0, "tolerance": 2.0, "die": (237.384, 148.230), "core": (235.224, 146.070),
+                "overlay": "compact.tcl"},
+}
+UTILIZATION = OUTLINES["release"]["utilization"]
+DIE_UM = OUTLINES["release"]["die"]
+CORE_UM = OUTLINES["release"]["core"]
+UTILIZATION_TOLERANCE = OUTLINES["release"]["tolerance"]
+STRAP_LAYER = "M5"
+SUPPLY_NETS = ("VDD", "VSS")
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 PIN_TOLERANCE_UM = 0.05
@@ -143,6 +154,25 @@ def read_def(path):
         if follow == "(":
             design["special_wires"].append((layer, shape))
 
+    # Straps by net: each wire of two points as a box, in um
+    design["straps"] = []
+    net = None
+    for line in section.splitlines():
+        start = re.match(r"\s*- (\S+)", line)
+        if start:
+            net = start.group(1)
+        wire = re.search(r"(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", line)
+        if wire and net is not None:
+            layer, width, x1, y1, x2, y2 = wire.groups()
+            x1, y1, half = int(x1), int(y1), int(width) / 2
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            if x1 == x2:
+                box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+            else:
+                box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+            design["straps"].append((net, layer, tuple(value / scale for value in box)))
+
     section = section_text(text, "NETS", path)
     for record in section.split(";"):
         match = re.match(r"\s*- (\S+)", record)
@@ -163,12 +193,13 @@ def section_text(text, name, path):
     return match.group(1)
 
 
-def read_settings(path):
+def read_settings(path, overlay=None):
     settings = {}
-    for line in read_text(path).splitlines():
-        match = re.match(r"^set (\w+)\s+(.+?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for source in [path] + ([overlay] if overlay else []):
+        for line in read_text(source).splitlines():
+            match = re.match(r"^set (\w+)\s+(.+?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     routing = re.search(r"^\s*set_routing_layers -signal \$signal_layers -clock \$clock_layers", read_text(path), re.M)
     settings["routing_command"] = bool(routing)
     return settings
@@ -412,6 +443,52 @@ def check_macros(placed, masters, settings, core, row_height, report):
     report.info(f"keep-outs {halo_x} um at the pin edges and {halo_y} um under the band, {intruders} cells inside")
 
 
+def check_channel_straps(floorplan, placed, masters, row_height, report):
+    """Every row segment between two macros is crossed by a VDD and a VSS strap on M5.
+
+    A strap crosses a row when its whole width lies within the row's length
+    and it reaches into the row's height (a strap ends on the outer rail of
+    its own net at the core's edges), so that the row's rail of that net
+    meets the strap there."""
+    print("Channel straps")
+    straps = {net: [box for name, layer, box in floorplan["straps"] if name == net and layer == STRAP_LAYER]
+              for net in SUPPLY_NETS}
+    for net in SUPPLY_NETS:
+        if not straps[net]:
+            raise InputError(f"the floorplan DEF has no {STRAP_LAYER} straps on {net}")
+    macros = []
+    for component in placed["components"].values():
+        master = masters.get(component["master"])
+        if master is not None and master["class"].startswith("BLOCK"):
+            macros.append(instance_box(component, masters))
+    if not macros:
+        raise InputError("the placed DEF has no macros")
+    channel_rows = 0
+    rows_crossed = 0
+    bare = []
+    for x, y, width, count in floorplan["rows"]:
+        box = (x, y, x + width, y + row_height)
+        west = any(abs(macro[2] - box[0]) < 1.5 and macro[1] < box[3] and box[1] < macro[3] for macro in macros)
+        east = any(abs(macro[0] - box[2]) < 1.5 and macro[1] < box[3] and box[1] < macro[3] for macro in macros)
+        crossed = {net: any(strap[0] >= box[0] - 1e-6 and strap[2] <= box[2] + 1e-6
+                            and strap[1] <= box[3] + 1e-6 and strap[3] >= box[1] - 1e-6 for strap in straps[net])
+                   for net in SUPPLY_NETS}
+        if west and east:
+            channel_rows += 1
+        if all(crossed.values()):
+            rows_crossed += 1
+        else:
+            missing = " and no ".join(net for net in SUPPLY_NETS if not crossed[net])
+            bare.append(f"row at ({x:.3f}, {y:.3f}), {width:.3f} um long, is crossed by no {missing} strap on {STRAP_LAYER}")
+    report.check(channel_rows > 0, "no row segment lies between two macros")
+    for message in bare[:10]:
+        report.faults.append(message)
+    if len(bare) > 10:
+        report.faults.append(f"{len(bare) - 10} more rows are crossed by no VDD or no VSS strap")
+    report.info(f"{len(floorplan['rows'])} row segments, {channel_rows} in pin channels, {rows_crossed} crossed "
+                f"by a VDD and a VSS strap on {STRAP_LAYER}")
+
+
 def check_pins(placed, table, die, report):
     print("Pins")
     die_w, die_h = die[2] - die[0], die[3] - die[1]
@@ -631,7 +708,17 @@ def main():
     parser.add_argument("--placed", default=build / "3_place_detail.def")
     parser.add_argument("--pin-table", default=ROOT / "flow" / "pin_table.csv")
     parser.add_argument("--setup", default=ROOT / "flow" / "setup.tcl")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
+                        help="the outline held: release 1.0 to 1.3's, or the compact derivative's, whose "
+                             "settings file replaces setup.tcl's settings")
     arguments = parser.parse_args()
+
+    global UTILIZATION, DIE_UM, CORE_UM, UTILIZATION_TOLERANCE
+    outline = OUTLINES[arguments.outline]
+    UTILIZATION, DIE_UM, CORE_UM = outline["utilization"], outline["die"], outline["core"]
+    UTILIZATION_TOLERANCE = outline["tolerance"]
+    overlay = ROOT / "flow" / outline["overlay"] if outline["overlay"] else None
+    print(f"Outline held: {arguments.outline}")
 
     try:
         flow_home = os.environ.get("FLOW_HOME")
@@ -642,7 +729,7 @@ def main():
         masters = read_lef([lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
                            + [lef_dir / f"{TAG_MASTER}.lef", lef_dir / f"{BITMAP_MASTER}.lef"])
         row_height = masters["TAPCELL_ASAP7_75t_L"]["size"][1]
-        settings = read_settings(arguments.setup)
+        settings = read_settings(arguments.setup, overlay)
         table = read_pin_table(arguments.pin_table)
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
@@ -651,6 +738,7 @@ def main():
         check_settings(settings, report)
         die, core = check_outline(floorplan, placed, masters, settings, row_height, report)
         check_macros(placed, masters, settings, core, row_height, report)
+        check_channel_straps(floorplan, placed, masters, row_height, report)
         check_pins(placed, table, die, report)
         check_layers(placed, report)
         check_chains(placed, masters, report)

@@ -75,6 +75,16 @@ step grade_bad       make grade-bad-placed -o build/cunene_fic_1333/3_place_deta
 step grade_early     signoff run signoff/cunene_fic_1333.toml --early build/cunene_fic_1333/3_place_detail.def \
                      --out build/signoff/ci_grade_early
 
+# The compact derivative: the flow through placement with its spare groups,
+# the floorplan check of its outline and channel straps, that check against
+# bad inputs, and its early sign-off
+step compact_place     make compact-place NUM_THREADS="$THREADS"
+step compact_floorplan make floorplan-check-compact
+step compact_bad       make floorplan-bad-compact -o build/cunene_fic_compact/2_floorplan.def \
+                       -o build/cunene_fic_compact/3_place_detail.def
+step compact_early     signoff run signoff/cunene_fic_compact.toml --early build/cunene_fic_compact/3_place_detail.def \
+                       --out build/signoff/ci_compact_early
+
 echo
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -10,6 +10,8 @@ import sys
 
 import numpy as np
 
+from spare_report import MIX, TIES
+
 CONTROL = re.compile(r"^u_(ring_node|ring_cdc|cfg|verdict_tracker)\.")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
@@ -91,6 +93,72 @@ def read_wiring(path, units):
     return [tuple(value / units for value in span) for span in spans]
 
 
+def read_rows(path, units):
+    """Row segments as (x0, x1, y, orient, step), in um."""
+    rows = []
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;", line)
+            if match:
+                x, y, orient, count, step = match.groups()
+                x, y, step = int(x) / units, int(y) / units, int(step) / units
+                rows.append((x, x + int(count) * step, y, orient, step))
+    if not rows:
+        fail(f"{path}: no rows")
+    return rows
+
+
+def early_cells(groups, rows, cells, sizes, span):
+    """Legal sites for each group's cells, packed row by row round its place.
+
+    Before global placement only the macros and taps stand, so each group
+    takes free sites in the rows nearest its place, at most span um of each
+    row, and no cell of another group or tap is overlapped."""
+    taken = {}
+    for name, master, x, y, w, h in cells:
+        if master.startswith("TAPCELL"):
+            taken.setdefault(round(y, 3), []).append((x, x + w))
+    order = [(label, master) for label, (master, count) in MIX.items() for _ in range(count)]
+    placed = []
+    for index, (gx, gy, kind) in enumerate(groups):
+        name = f"g{index:02d}"
+        pending = []
+        counts = {}
+        for label, master in order:
+            number = counts.get(label, 0)
+            counts[label] = number + 1
+            pending.append((f"spare_{name}_{label}_{number}", master))
+        pending += [(f"spare_{name}_{label}", master) for label, master in TIES.items()]
+        near = sorted(rows, key=lambda row: (abs(row[2] + 0.135 - gy), abs(min(max(gx, row[0]), row[1]) - gx)))
+        for x0, x1, y, orient, step in near:
+            if not pending:
+                break
+            if abs(y - gy) > 6.0 or x1 - x0 < 1.0 or gx < x0 - span or gx > x1 + span:
+                continue
+            start = max(x0, gx - span / 2)
+            end = min(x1, start + span)
+            start = max(x0, end - span)
+            site = x0 + math.ceil((start - x0) / step - 1e-6) * step
+            busy = sorted(taken.get(round(y, 3), []))
+            while pending and site < end - 1e-6:
+                master = pending[0][1]
+                width = sizes[master][0]
+                if site + width > min(end, x1) + 1e-6:
+                    break
+                clash = next((b for b in busy if b[0] < site + width - 1e-6 and site < b[1] - 1e-6), None)
+                if clash:
+                    site = x0 + math.ceil((clash[1] - x0) / step - 1e-6) * step
+                    continue
+                cell, master = pending.pop(0)
+                placed.append((cell, master, site, y, orient))
+                busy.append((site, site + width))
+                taken.setdefault(round(y, 3), []).append((site, site + width))
+                site += width
+        if pending:
+            fail(f"group {name} at ({gx:.1f}, {gy:.1f}) finds no sites for {len(pending)} cells")
+    return placed
+
+
 def nearest(points, centres):
     """Distance from each point to its nearest centre."""
     best = np.full(len(points), np.inf)
@@ -109,9 +177,14 @@ def main():
     parser.add_argument("--control-reach", type=float, default=18.0)
     parser.add_argument("--free-area", type=float, default=16.0)
     parser.add_argument("--min-run", type=float, default=0.7)
+    parser.add_argument("--early", action="store_true",
+                        help="plan on a trial global placement, before the real one: free sites are the rows' "
+                             "sites less the taps, and each group's cells get legal sites")
+    parser.add_argument("--span", type=float, default=3.0, help="row length of one group, in um (--early)")
     args = parser.parse_args()
 
-    die, cells, units = read_def(args.def_file, read_sizes(args.lef))
+    sizes = read_sizes(args.lef)
+    die, cells, units = read_def(args.def_file, sizes)
     macros = [(x, y, x + w, y + h) for name, master, x, y, w, h in cells if master.startswith("fakeram")]
     logic = [cell for cell in cells if not cell[1].startswith("fakeram") and not PHYSICAL.match(cell[1])]
     points = np.array([(x + w / 2, y + h / 2) for name, master, x, y, w, h in logic])
@@ -121,6 +194,19 @@ def main():
     bin_size = 2.5
     free = np.zeros((int(die[2] / bin_size) + 1, int(die[3] / bin_size) + 1))
     rows = {}
+    if args.early:
+        # Every site of a row is free but the taps', and the free length is
+        # counted in each bin that the row crosses.
+        row_segments = read_rows(args.def_file, units)
+        for x0, x1, y, orient, step in row_segments:
+            taps = sorted(x for name, master, x, cy, w, h in cells if master.startswith("TAPCELL") and abs(cy - y) < 1e-3)
+            edges = [x0] + [value for x in taps if x0 <= x < x1 for value in (x, x + 0.108)] + [x1]
+            for start, end in zip(edges[::2], edges[1::2]):
+                position = start
+                while position < end - 1e-6:
+                    stop = min(end, (int(position / bin_size) + 1) * bin_size)
+                    free[int(position / bin_size), int(y / bin_size)] += stop - position
+                    position = stop
     for name, master, x, y, w, h in cells:
         if master.startswith("FILLER"):
             rows.setdefault(round(y, 3), []).append((x, x + w))
@@ -244,6 +330,21 @@ def main():
         groups.append((*place, kind))
     else:
         fail("cells stay out of reach after 100 added groups")
+
+    if args.early:
+        ordered = sorted(groups, key=lambda g: (round(g[1] / 10), g[0]))
+        placed = early_cells(ordered, row_segments, cells, sizes, args.span)
+        with open(args.plan, "w") as stream:
+            stream.write(f"# spare groups before global placement: pitch {args.pitch} um, control pitch {dense:.1f} um\n")
+            stream.write("# group name x_um y_um kind; cell name master x_dbu y_dbu orient\n")
+            for index, (x, y, kind) in enumerate(ordered):
+                stream.write(f"group g{index:02d} {x:.3f} {y:.3f} {kind}\n")
+            for cell, master, x, y, orient in placed:
+                stream.write(f"cell {cell} {master} {round(x * units)} {round(y * units)} {orient}\n")
+        kinds = {kind: sum(1 for g in groups if g[2] == kind) for kind in ("grid", "control", "reach")}
+        print(f"spare plan: {len(groups)} groups ({kinds['grid']} on the grid, {kinds['control']} over control "
+              f"logic, {kinds['reach']} for cells out of reach), {len(logic)} logic cells, {len(placed)} cells on sites")
+        return
 
     # Free sites under held wiring on M1 or M2 round each group are blocked,
     # because a spare there would find its pins shut in

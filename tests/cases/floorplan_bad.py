@@ -45,13 +45,64 @@ def grow_outline(text):
     return DIE_PATTERN.sub(grown, text, count=1)
 
 
+# M5 straps at release 1.1's pitch of 5.40 um from 0.300 um, in place of the
+# compact grid's pairs at the channel centres: on the compact core the pairs
+# at 17.58 and 22.98 um then miss the first channel's rows (18.85 to 22.57
+# um), so those rows are crossed by no strap of either net.
+STRAP = re.compile(r"^(\s*(?:\+ ROUTED|NEW) M5 120 \+ SHAPE STRIPE \( )(-?\d+)( -?\d+ \) \( )(-?\d+)( -?\d+ \))", re.M)
+
+
+def release_pitch(text):
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    core_x0 = round(1.08 * units)
+    core_x1 = die_area(text)[2] - core_x0
+    nets = {}
+    net = None
+    lines = []
+    for line in text.splitlines(keepends=True):
+        start = re.match(r"\s*- (VDD|VSS) ", line)
+        if start:
+            net = start.group(1)
+        lines.append((net, line))
+    columns = {}
+    for net, line in lines:
+        match = STRAP.match(line)
+        if match:
+            columns.setdefault(net, set()).add(int(match.group(2)))
+    moved = {}
+    for net, xs in columns.items():
+        first = round((0.300 + (0.0 if xs and min(xs) == min(min(v) for v in columns.values()) else 0.192)) * units)
+        for index, x in enumerate(sorted(xs)):
+            moved[(net, x)] = core_x0 + first + index * round(5.40 * units)
+    out = []
+    count = 0
+    for net, line in lines:
+        match = STRAP.match(line)
+        if match:
+            new_x = moved[(net, int(match.group(2)))]
+            if new_x > core_x1:
+                continue
+            line = STRAP.sub(lambda m: f"{m.group(1)}{new_x}{m.group(3)}{new_x}{m.group(5)}", line, count=1)
+            count += 1
+        out.append(line)
+    if not count:
+        sys.exit("floorplan_bad: the DEF has no M5 straps")
+    return "".join(out)
+
+
 CASES = {
     "pin_moved": (move_pin, False, f"FAIL: pin {PORT} is on the W edge, not S"),
     "outline_grown": (grow_outline, True, "is not the held outline"),
+    "straps_release_pitch": (release_pitch, True, "FAIL: row at (18.846, "),
 }
 
+# The strap case is one of the compact outline, where channel rows are 3.76
+# um long; the release outline's 8.27 um rows are crossed at either pitch.
+OUTLINE_CASES = {"release": ["pin_moved", "outline_grown"],
+                 "compact": ["pin_moved", "outline_grown", "straps_release_pitch"]}
 
-def run_case(name, floorplan, placed, out_dir):
+
+def run_case(name, floorplan, placed, out_dir, outline):
     change, both, expected = CASES[name]
     out_dir.mkdir(parents=True, exist_ok=True)
     placed_copy = out_dir / f"floorplan_{name}.placed.def"
@@ -61,7 +112,7 @@ def run_case(name, floorplan, placed, out_dir):
         floorplan_copy = out_dir / f"floorplan_{name}.floorplan.def"
         floorplan_copy.write_text(change(floorplan.read_text()))
 
-    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--outline", outline,
                              "--floorplan", str(floorplan_copy), "--placed", str(placed_copy)],
                             capture_output=True, text=True)
     print(result.stdout, end="")
@@ -78,11 +129,12 @@ def main():
     parser.add_argument("--placed", default=BUILD / "3_place_detail.def")
     parser.add_argument("--out", default=BUILD / "tests")
     parser.add_argument("--case", choices=sorted(CASES), action="append")
+    parser.add_argument("--outline", choices=sorted(OUTLINE_CASES), default="release")
     arguments = parser.parse_args()
 
     results = [run_case(name, pathlib.Path(arguments.floorplan), pathlib.Path(arguments.placed),
-                        pathlib.Path(arguments.out))
-               for name in arguments.case or CASES]
+                        pathlib.Path(arguments.out), arguments.outline)
+               for name in arguments.case or OUTLINE_CASES[arguments.outline]]
     return 0 if all(results) else 1
 
 

@@ -33,6 +33,23 @@ cunene_fic_1333,setup_slack_ns,0.072149
 cunene_fic_1333,synth_cells,41468
 cunene_fic_1333,timed_endpoints,26408
 cunene_fic_1333,wire_length_um,429355
+cunene_fic_compact,bench_branch_cycles_per_check,1
+cunene_fic_compact,bench_branch_latency,4
+cunene_fic_compact,bench_fill_cycles_per_line,4
+cunene_fic_compact,bench_fill_latency,11
+cunene_fic_compact,cell_area_um2,6539.73
+cunene_fic_compact,core_area_um2,34359.2
+cunene_fic_compact,die_area_um2,35187.4
+cunene_fic_compact,excepted_endpoints,908
+cunene_fic_compact,exceptions,14
+cunene_fic_compact,hold_slack_ns,0.009087
+cunene_fic_compact,max_delays_ns,8.667
+cunene_fic_compact,period_ns,0.889
+cunene_fic_compact,power_mw,76.8998
+cunene_fic_compact,setup_slack_ns,0.110366
+cunene_fic_compact,synth_cells,40338
+cunene_fic_compact,timed_endpoints,26408
+cunene_fic_compact,wire_length_um,411259
 cunene_fic_ident,bench_branch_cycles_per_check,1
 cunene_fic_ident,bench_branch_latency,4
 cunene_fic_ident,bench_fill_cycles_per_line,4

@@ -1,0 +1,113 @@
+# ==============================================================================
+# cunene_fic_compact.toml : sign-off configuration of the compact derivative
+# ==============================================================================
+
+include = "signoff/cunene_fic_compact.limits.toml"
+design  = "designs/cunene_fic_strict.json"
+
+# Release 1.1's patched sources, implemented afresh at 889 ps on the compact
+# outline in a build folder of its own
+[files]
+synth = "build/cunene_fic_compact/1_synth.v"
+def   = "build/cunene_fic_compact/6_final.def"
+gds   = "build/cunene_fic_compact/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cunene_fic.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cunene_fic.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's simulation model ORs each write into the old word, so the macros
+# are simulated with models that replace the word, as the macro does.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["build/eco/src/rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco/src/rtl/models/fakeram_256x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Frozen pin order
+# ------------------------------------------------------------------------------
+
+# The derivative keeps release 1.1's edges, groups and order of pins, so that
+# a chip floorplan moves each group as a whole. Its outline is new and its
+# pins move with the shorter edges, so neither is kept; placement, tree and
+# routing are new.
+[frozen]
+start  = "build/eco/6_final.def"
+keep   = ["pin_order"]
+reason = "the compact derivative replaces release 1.1 on a smaller outline: its pins keep release 1.1's edges and order, while the outline and the pins' places change with it"
+
+# ------------------------------------------------------------------------------
+# Views of the derivative
+# ------------------------------------------------------------------------------
+
+# The abstract, the timing models and the spare report of the derivative,
+# written from its layout, are committed in views/compact
+[[rebuilt]]
+committed = "views/compact/cunene_fic.lef"
+built     = "build/handoff_compact/lef/cunene_fic.lef"
+
+[[rebuilt]]
+committed = "views/compact/cunene_fic_*.lib"
+built     = "build/handoff_compact/lib/cunene_fic_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/cunene_fic_spare_report.txt"
+built     = "build/handoff_compact/spare/cunene_fic_spare_report.txt"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Resets enter their own domain through fic_reset_sync. The shift mode is not
+# searched once every flop is a scan flop with scan_en held high.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through a two-flop synchronizer into its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_main.rst", "u_reset_ring.rst"]
+reason = "each domain sees the other's synchronous reset through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_cdc.write_request", "u_ring_cdc.write_ack", "u_ring_cdc.snapshot_request", "u_ring_cdc.snapshot_ack", "u_ring_node.alarm_toggle"]
+reason = "toggle requests and acknowledges of the write and snapshot handshakes, and the ring alarm toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.held_group", "u_ring_cdc.held_index", "u_ring_cdc.held_payload"]
+reason = "held write command, stable while its request is open and taken when the synchronized request differs from the acknowledge"
+
+# Bit 75 of the held snapshot carries strict to the ring side
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_cdc.snapshot_held"]
+reason = "held snapshot of status and counters, stable while its request is open and taken when the synchronized request changes"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the spare flops, fixed before placement with every input tied, are on no chain"

@@ -672,3 +672,65 @@ revision bit gate ``spare_g10_aoi22_1``. Its B2 input is tied to 0, so both
 timers disable the arcs from B1, but the sign-off timer still takes their
 slew at the gate's output and the router's timer does not. The cause lies in
 the two timers, so the margin stays.
+
+9 The Compact Derivative, Release 1.4
+=====================================
+
+Cases C1 to C5 were found when the plan of the compact derivative
+(Cunene-FIC Specification, section 15) was reviewed before its first
+script, and the plan was corrected before the stages were written. The
+cases and what covers them are given in the table below. The derivative
+was built, judged and signed off in Run 025.
+
+====  ========  ==============================  ==============================  ========================  ========================
+Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status
+====  ========  ==============================  ==============================  ========================  ========================
+C1    high      Release 1.1's M5 pairs every    The M5 straps repeat every      the floorplan check's     passed (Run 025): 2,138
+                5.40 um miss the first 3.76 um  5.60 um, a seventh of the       strap section, ``make     row segments, 1,872 in
+                channel row (18.81 to 22.57     band's 39.2 um repeat, from     floorplan-bad-compact``,  channels, each crossed
+                um), which leaves its           2.716 um, so a VDD and VSS      and the sign-off's grid   by both nets; the case
+                registers, bank gates and hold  pair stands at the centre of    and IR items              at release 1.1's pitch
+                buffers off the grid.           every channel; the floorplan                              fails on 963 rows, the
+                                                check fails on any row that a                             first at (18.846,
+                                                VDD and a VSS strap on M5 do                              61.020); grid and IR
+                                                not both cross.                                           in the sign-off
+C2    medium    The plan's 237.4 x 148.4 um     The outline is set on the site  the sign-off's die area   passed (Run 025): die
+                die is 35,230 um2, over the     and row grids: 4,356 sites by   goal and the floorplan    35,187.4 um2, the check
+                goal of 35,220 um2, and whole   541 rows, a core of 235.224 x   check                     holds 237.384 x 148.230
+                rows keep it over.              146.070 um in a die of                                    um and fails on a die
+                                                237.384 x 148.230 um.                                     two sites and rows
+                                                                                                          larger
+C3    medium    Spares placed after routing     The groups are fixed cells      the spare report of the   passed (Run 025): 38
+                take leftover free runs at 68%  after the macros and taps,      derivative and its        groups, 722 spares
+                utilization, and placement,     planned on a trial placement    sign-off                  (1.51%), worst 25.0 um
+                the tree, hold repair and       by release 1.3's mix, reach                               to any logic cell and
+                routing never see them.         and rules, with their tie nets                            15.7 um to any control
+                                                in the netlist, routed with                               register
+                                                the rest.
+C4    medium    Global route does not see       Each floorplan is judged at     the run record of the     passed (Run 025): the
+                access to 534 M4 pins beside a  placement, by the global        floorplan attempts and    first floorplan routed
+                3.76 um row; Run 002 had no     route's edges over capacity in  ``make                    the band alone with no
+                overflow and yet four M4        each channel with a congestion  compact-band-route``,     marker and the whole
+                markers at ``rd_out[0]``.       picture, and by a detailed      ``make                    block with none; 11
+                                                route of the band alone with    compact-channels``        global route edges over
+                                                its markers by channel.                                   capacity, 4 in channels
+C5    medium    Three bitmap tiers take 126.4   The example is dropped; the     the floorplan record and  passed (Run 025): two
+                um of a 146.07 um core, and     band keeps release 1.1's two    the floorplan check's     tiers at 62.928 and
+                tiers of 3, 3 and 2 are no      tiers, which fit.               macro section             105.120 um, 0.192 um
+                arrangement that the macro                                                                apart
+                script or check can describe.
+====  ========  ==============================  ==============================  ========================  ========================
+
+Three points were found while the derivative was built. The placement's
+hard checks failed on the spare flops as unclocked registers, since their
+clocks are tied; they now pass an unclocked register only where each
+listed pin is a spare flop's clock, and fail on any other. With the
+constraints' 8 ps of hold uncertainty alone, hold at the tag banks' data
+inputs at FF let the tag banks tolerate 13 ps of SRAM clock latency, under
+the floor of 14 ps, so the ECO stage repairs hold at the SRAM inputs with
+16 ps more (specification, section 15.6). A first scratch session of the
+band route read no timing views and constraints, and the router, with no
+clock nets known, left 1,283 markers on release 1.0's band alone and
+215,420 on the whole compact block, both of which route clean with the
+views; the band route therefore reads the route stage's views and
+constraints, and release 1.0's band alone then routed clean too.

@@ -757,3 +757,69 @@ Macro power                     5 mW and 3 mW a macro,  assumed at full access
 Static IR drop                  1.52% VDD, 1.74% VSS    the macro power
 Boot load time                  0.66 ms a checker       frame lengths
 ==============================  ======================  ========================
+
+12 Compact Derivative
+=====================
+
+The compact derivative of release 1.4 (``signoff/cunene_fic_compact.toml``)
+is release 1.1's function, ports and cycle behaviour on a smaller outline,
+for a chip floorplan with less room for each cluster's checker
+(Cunene-FIC Specification, section 15). It is a new layout, not an ECO: a
+chip takes either release 1.1 (or its spare base) or the derivative, and
+reads the views of the one it takes.
+
+==============================  ==========================  ==========================
+Item                            Release 1.1                 Compact derivative
+==============================  ==========================  ==========================
+Die                             264.708 x 166.320 um        237.384 x 148.230 um
+Die area                        44,026 um2                  35,187 um2 (-20.1%)
+Core                            262.548 x 164.160 um        235.224 x 146.070 um
+Utilization, cells, taps and    54.3%                       68.5%
+macros over the core
+Pin channels of the band        10.272 um                   5.760 um
+Committed views                 ``views/``                  ``views/compact/``
+Built views                     ``build/handoff_strict/``   ``build/handoff_compact/``
+Spare groups                    none (spare base: 38)       38 groups, 722 spares
+==============================  ==========================  ==========================
+
+The pins keep release 1.1's edges, groups, order, layers and pitch, and
+the same offsets from the middle of each edge (section 3), so each group
+moves with its edge's middle. The offsets from release 1.1's places, for
+the chip's floorplan and its routes to the block, are given in the table
+below, with the block's lower left corner at the origin of both.
+
+=============================  ====  ====================  ====================  ==========
+Group                          Edge  Release 1.1, um       Compact, um           Offset, um
+=============================  ====  ====================  ====================  ==========
+Fill ingress and verdict       S     x 48.274 to 130.354   x 34.612 to 116.692   x -13.662
+``clk``, ``rst_n``             S     x 132.354, 134.354    x 118.692, 120.692    x -13.662
+Branch verdict and ingress     S     x 200.354 to 224.354  x 186.692 to 210.692  x -13.662
+Ring                           W     y 33.080 to 53.240    y 24.035 to 44.195    y -9.045
+Scan                           E     y 34.520 to 51.800    y 25.475 to 42.755    y -9.045
+=============================  ====  ====================  ====================  ==========
+
+The chip floorplan changes as follows when it takes the derivative:
+
+- the block's placement blockage and its halo shrink to the new die; the
+  north edge moves 18.09 um south and the east edge 27.324 um west, with the
+  lower left corner kept;
+- the fetch unit's fill and branch buses and ``clk`` end 13.662 um further
+  west, and the ring chain and scan routes 9.045 um further south, each
+  group in the same order and pitch;
+- the M8 and M9 supply pins are the block's own mesh at release 1.1's
+  pitch, cut to the new die, so the chip's straps over the block connect
+  at the new places (section 9);
+- the clock arrives at the same ``clk`` pin in the middle of the south
+  edge; the block's insertion delay at SS is 263.2 ps, against 265.1 ps for
+  release 1.1, and the chip's balancing reads the derivative's timing models;
+- keep-outs and routing over the block follow section 10 within the new
+  outline: M8 and M9 carry power only, and signals use up to M7.
+
+The views are written by ``make handoff-compact``, with release 1.1's
+constraints, into ``build/handoff_compact/``, and its LEF abstract, timing
+models and spare report are committed in ``views/compact/``. The LEF pin
+blocks hold release 1.1's pins in release 1.1's order, at the derivative's
+places. The clock report by macro group and the SRAM clock latency
+tolerance of the derivative are in ``clock/`` of its views: the tag banks
+tolerate 27 ps and the bitmap banks 28 ps at FF, both bound by hold into
+the SRAM inputs, above the floors of 14 and 10 ps (Run 025).

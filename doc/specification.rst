@@ -1368,3 +1368,222 @@ alone, and checks the protocol alarm counter after each. It takes the
 expected revision from the design's parameter. On release 1.1's RTL it
 stops at the first identity read ("identity read at index 0000 with
 placeholders 0000 gives 0000, expected 11c1").
+
+15 Release 1.4: the Compact Derivative
+======================================
+
+15.1 Product
+------------
+
+Release 1.1 was laid out at the 53% starting utilization, and about half of
+the area under its macro band is empty. The compact derivative
+``cunene_fic_compact`` implements release 1.1's function again on an
+outline at least 20% smaller, for a chip floorplan with less room for each
+cluster's checker. Function, ports, names, clocks and modes are release
+1.1's: the strict-window patch applied to a copy of the sources, with no
+RTL change and three lanes, so the fill verdict comes 11 cycles after the
+last beat, the branch verdict 4 cycles after the check, one line every 4
+cycles and one check a cycle. The 16 macros are release 1.1's. The
+derivative is judged by release 1.1's locked bench and signed off with its
+own locked limits, which equal release 1.1's but for the die area goal of
+at most 35,220 um2. Releases 1.0 to 1.3 stay as they are and keep building
+byte for byte.
+
+The derivative is a new base layer set, so it carries spare groups from the
+start (section 15.5).
+
+15.2 Outline
+------------
+
+The outline is set on the site and row grids with release 1.1's margin of
+1.08 um, as the table below derives. ``flow/compact.tcl`` holds it, and the
+floorplan check (``make floorplan-check-compact``) holds it and no other.
+
+=====================================  ======================  =====================================
+Item                                   Value                   Derivation
+=====================================  ======================  =====================================
+Site and row                           0.054 x 0.270 um        the kit's ``asap7sc7p5t`` site
+Core                                   235.224 x 146.070 um    4,356 sites by 541 rows
+Die                                    237.384 x 148.230 um    core and 1.08 um on each side
+Die area                               35,187.4 um2            at most 35,220 um2; release 1.1's
+                                                               44,026 um2 less 20.1%
+Aspect                                 1.610:1 core,           long edges north and south
+                                       1.601:1 die
+Utilization at the floorplan           66.54%                  cells with the scan growth, taps
+                                                               and macros over the core
+                                                               (floorplan check)
+Utilization placed                     67.63%                  the same after placement, with
+                                                               the spares
+Utilization routed                     68.5%                   cells, spares, taps and macros of
+                                                               the final layout over the core
+=====================================  ======================  =====================================
+
+15.3 Macro band, channels and grid
+----------------------------------
+
+The band follows release 1.1's rules (section 6.2): six pairs across the
+core, four of tag banks and two of bitmap columns in two tiers, each pair a
+mirrored macro with its pins east, a pin channel and a plain macro with its
+pins west, backs abutting, read data at the south end. The channel width
+is the core width less twelve macro widths, shared by six and rounded down
+to the 0.048 um M5 pitch: 5.76 um, against 10.272 um in release 1.1. Rows
+stop 1.0 um short of each pin edge, so a channel row is 3.76 um long, and
+2.0 um under the band, which leaves about 60 um of rows under it (80 um in
+release 1.1).
+
+Release 1.1's M5 straps stand in pairs every 5.40 um, and a 3.76 um row can
+fall between two pairs, which would leave it, and the registers, bank gates
+and hold buffers on it, off the grid (design review C1). The pairs repeat
+every 39.2 um (two macros and a channel), so the derivative's M5 straps
+repeat every 5.60 um, a seventh of that, from an offset of 2.716 um, which
+puts a VSS and VDD pair at the centre of every channel: the first channel
+runs from 17.812 to 23.572 um and its pair stands at 20.596 and 20.788 um.
+M1 and M2 rails, M6 straps every 5.40 um, the M8 and M9 mesh and the macro
+connections on M4 and M5 are release 1.1's. The floorplan check fails on
+any row, in a channel or not, that a VDD strap and a VSS strap on M5 do not
+both cross, and ``make floorplan-bad-compact`` shows it failing on the
+derivative's floorplan with the straps moved back to release 1.1's pitch.
+
+15.4 Pins
+---------
+
+The pins keep release 1.1's edges, groups, order, layers and pitch, from
+the same pin table (``flow/pin_table.csv``), whose offsets count from the
+middle of each edge. The groups therefore move with the shorter edges, as
+the table below gives (table positions; the placer puts each pin on its
+track within 0.05 um). Signals use M2 to M7, and M8 and M9 carry power.
+
+=============================  ====  =====  ====================  ====================  ==========
+Group                          Edge  Pins   Release 1.1, um       Compact, um           Offset, um
+=============================  ====  =====  ====================  ====================  ==========
+Fill ingress and verdict       S     172    x 48.274 to 130.354   x 34.612 to 116.692   x -13.662
+``clk``, ``rst_n``             S     2      x 132.354, 134.354    x 118.692, 120.692    x -13.662
+Branch verdict and ingress     S     51     x 200.354 to 224.354  x 186.692 to 210.692  x -13.662
+Ring                           W     22     y 33.080 to 53.240    y 24.035 to 44.195    y -9.045
+Scan                           E     19     y 34.520 to 51.800    y 25.475 to 42.755    y -9.045
+=============================  ====  =====  ====================  ====================  ==========
+
+The ring and scan pins stay south of the band, whose lowest edge lies at
+62.928 um. The sign-off's frozen check holds the pin order against release
+1.1's final layout; the outline and the pins' places are new and not held.
+
+15.5 Spare groups
+-----------------
+
+The groups have release 1.3's mix, reach and rules (section 14.2): 19
+spares and two tie cells a group, a grid over the logic with points in a
+macro moved to the nearest channel, a grid at the pitch divided by the
+square root of 2 over the control registers, and a group at the middle of
+any logic cells still beyond 27 um. The spare base's 42 um grid gave 38
+groups (1.54% of the logic cells) on release 1.1's die; the same logic on
+the compact die needs as many groups, which a 35 um grid gives (control
+grid 24.7 um).
+
+The groups stand in the layout from the start (design review C3). A trial
+global placement without them (``PLACE_STAGE=trial``) gives the logic's
+places, ``scripts/spare_plan.py --early`` plans the groups over it with
+every row site free but the taps', and puts each group's cells on legal
+sites in the rows nearest its place, at most 3.0 um of a row each. The
+real global placement then creates them as fixed cells after the macros
+and taps (``flow/spare_fixed.tcl``), with their tie nets in the netlist and
+every cell and tie net dont_touch, so that placement, the tree, hold repair
+and routing see them, and the tie nets are routed with the rest. The spare
+flops' D, SI, SE and CLK are tied low and QN is open: the scan stitch
+leaves them out, and the placement's hard checks allow unclocked registers
+only where each is a spare flop. The spare report is a hand-off view
+(``views/compact/cunene_fic_spare_report.txt``).
+
+15.6 Implementation
+-------------------
+
+The derivative is a full flow in ``build/cunene_fic_compact`` (``make
+compact``): synthesis of the patched copy at 889 ps, floorplan with the
+compact outline (``FLOW_OUTLINE=compact.tcl``), scan swap, trial placement
+and spare plan, global placement with the spares, scan stitch of nine
+chains by location, detailed placement with port buffers, the clock tree
+with release 1.0's skew bound of 45 ps, routing and the ECO stage, fill and
+GDS. Hold repair reads both modes after the tree, after global routing and
+in the ECO stage. A database is saved after each stage.
+
+The SRAM clock latency that the block tolerates at FF is bound by hold at
+the SRAM inputs. With the constraints' 8 ps of hold uncertainty alone, the
+tag banks tolerated 13 ps, under the floor of 14 ps. The ECO stage
+therefore repairs hold once more with 24 ps of hold uncertainty at the 16
+SRAM clock pins alone (``ECO_SRAM_HOLD_UNCERTAINTY``), which put 268 hold
+buffers at SRAM inputs and lifted the tolerance to 27 ps (tag) and 28 ps
+(bitmap).
+
+15.7 Judging a floorplan
+------------------------
+
+Global routing counts capacity at the edges of its grid cells and does not
+see access to 534 macro pins on M4 beside a 3.76 um row (design review C4),
+so each candidate floorplan is judged three ways before the whole block is
+routed in detail:
+
+- at placement, by the early sign-off and the floorplan check;
+- by the global route after the tree and its repair (``make
+  compact-global-route``), its edges over capacity counted in each channel,
+  with a congestion picture (``make picture-compact-congestion``, OpenROAD's
+  global route of the tree's DEF as a heat map);
+- by a detailed route of the macro band alone (``make compact-band-route``,
+  ``flow/band_route.tcl``): in a scratch session with the route stage's
+  timing views and constraints, every net is routed globally, every net that
+  reaches no macro pin is then taken out, and the rest (2,490 nets) is
+  routed in detail. ``scripts/channel_report.py`` counts its markers, the
+  global route's edges over capacity, the cells, hold buffers and spares,
+  their density and the macro pins of each channel.
+
+After the route stage, ``make compact-channels`` gives the same table from
+the route stage's own detailed route. The attempts are recorded in Run 025.
+A floorplan changes at the cause that a channel shows; three different,
+well-founded floorplans that miss the die area goal, each judged so, would
+keep that item open with the best figure.
+
+15.8 Targets
+------------
+
+The targets of the derivative are given in the table below, from the
+requirements' targets for the block and the plan's for the derivative.
+
+================================  ==========================================  ==========================
+Target                            Limit                                       Checked by
+================================  ==========================================  ==========================
+Die area, outline                 at most 35,220 um2, 1.6:1, long edges       sign-off goal, floorplan
+                                  north and south                             check
+Utilization                       about 68%, recorded                         floorplan check
+Pins                              release 1.1's edges, groups and order,      floorplan check, frozen
+                                  south pitch 0.48 um                         pin order
+Main clock, SS 0.63 V 100 C       889 ps, OCV, 27 ps setup and 8 ps hold      sign-off slack
+                                  uncertainty; hold at FF in both modes
+Scan shift                        200 MHz on both clocks                      sign-off, scan shift
+Port budgets                      fill 400, branch 355, outputs 445 ps,       sign-off
+                                  ring 4 ns
+Insertion delay and skew          at most 350 and 80 ps over main-domain      clock report, sign-off
+                                  flops and SRAM clock pins at SS, TT, FF
+SRAM clock latency tolerated      at least 14 ps (tag) and 10 ps (bitmap)     SRAM latency search
+                                  at SS and FF
+Hold buffers, SLVT, IR drop       under 10% of cell area, at most 25% of      clock report, Vt mix,
+                                  cells, within 3% a rail at 5.0 and 3.0 mW   sign-off
+                                  a macro
+Latency and throughput            11 and 4 cycles, 4 cycles a line, 1 a       sign-off goals (bench)
+                                  check
+DRC, LVS                          no marker, 7 of 7                           sign-off
+Function                          release 1.1's bench, mutants and coverage   sign-off
+Spares                            about 1.5% of logic cells, no logic cell    spare report
+                                  over 30 um from a spare of each type
+Own checks                        every check of release 1.1                  ``make compact-checks``
+Sign-off                          SIGNOFF PASS and release run PASS           sign-off command
+================================  ==========================================  ==========================
+
+15.9 Verification
+-----------------
+
+The derivative is judged by release 1.1's locked bench, the patched copy,
+at 0.889 ns from release 1.1's design description
+(``designs/cunene_fic_strict.json``), with its twelve runs, mutants and
+coverage. Its own checks are release 1.1's: the clock report at SS, TT and
+FF with the hold-buffer share, the clock report by macro group, the Vt mix,
+the floorplan and scan check with its outline, the scan shift through all
+nine chains, the four-state check, the random start from three drawn
+states, and the SRAM latency search with its floors, and the spare report.

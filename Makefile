@@ -927,8 +927,8 @@ compact-channels:
 	python3 scripts/channel_report.py --def $(COMPACT)/5_1_grt.def --congestion $(COMPACT)/5_1_grt_congestion.rpt \
 	    --drc $(COMPACT)/5_route_drc.rpt --report $(COMPACT)/channels.txt
 
-# The congestion picture of a floorplan: OpenROAD's global route of the
-# placed and clock-tree DEF, as a heat map
+# The congestion picture of a floorplan: OpenROAD's estimate of routing
+# congestion (RUDY) over the clock-tree DEF, as a heat map
 picture-compact-congestion: private LOGS := $(COMPACT)/logs
 picture-compact-congestion: $(COMPACT)/4_cts.def
 	PICTURE_CONGESTION=1 $(call draw_picture,$<,$(COMPACT)/congestion.png,717)

@@ -1524,8 +1524,9 @@ routed in detail:
 - at placement, by the early sign-off and the floorplan check;
 - by the global route after the tree and its repair (``make
   compact-global-route``), its edges over capacity counted in each channel,
-  with a congestion picture (``make picture-compact-congestion``, OpenROAD's
-  global route of the tree's DEF as a heat map);
+  with a congestion picture (``make picture-compact-congestion``,
+  OpenROAD's estimate of routing congestion from each net's bounding box,
+  RUDY, over the tree's DEF, as a heat map);
 - by a detailed route of the macro band alone (``make compact-band-route``,
   ``flow/band_route.tcl``): in a scratch session with the route stage's
   timing views and constraints, every net is routed globally, every net that

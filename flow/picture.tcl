@@ -26,18 +26,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $def_file
 
-# PICTURE_CONGESTION draws the congestion heat map of OpenROAD's own global
-# route of the DEF, with the layers and adjustment of the route stage, over
-# the cells, with the wiring hidden. The heat map takes its data only from a
-# route run inside the GUI, so the route runs in draw_picture.
+# PICTURE_CONGESTION draws OpenROAD's estimate of routing congestion (RUDY,
+# from each net's bounding box and pin count) as a heat map over the cells,
+# with the wiring hidden.
 set congestion [expr {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION) ne ""}]
-if {$congestion} {
-    # The layer parasitics need the units of a Liberty file
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz
-    source $platform/setRC.tcl
-    set_routing_layers -signal M2-M7 -clock M5-M6
-    set_global_routing_layer_adjustment M2-M7 0.25
-}
 
 # The display controls exist only in the GUI, which gui::show starts and
 # leaves again once the picture is drawn.
@@ -66,10 +58,9 @@ proc draw_picture {png_file} {
         select -type Inst -name spare_* -highlight 0
     }
     if {$::congestion} {
-        global_route -allow_congestion -congestion_report_file [file rootname $png_file].congestion.rpt
         gui::set_display_controls "Layers/*" visible false
         gui::set_display_controls "Nets/*" visible false
-        gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     }
     if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} {
         save_image -width $::env(PICTURE_WIDTH) $png_file

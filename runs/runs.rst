@@ -42,6 +42,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 020    2026-12-26 17:02  release, all    +72.1   0    +6.8     0         0 router, 0 deck        6,519.3   47,920
 021    2026-12-26 20:00  spare base      +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
 022    2026-12-26 21:00  metal revision  +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
+025    2026-12-27 11:11  sign-off,       +110.4  0    +9.1     0         0 router, 0 deck        6,539.7   48,590
+                         compact
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -122,3 +124,10 @@ the new mask comparison among them; the five parts of ``make
 handoff-check``, the rehearsal, the mask comparison's bad-input cases and
 the model path report of the ring inputs were run
 (``024_release_1_3.rst``). Its figures equal Run 023's.
+
+Run 025 is the compact derivative of release 1.4, ``cunene_fic_compact``,
+built afresh from release 1.1's sources on a 35,187 um2 outline and signed
+off in the working tree (``025_compact_derivative.rst``): one floorplan,
+judged at placement, by its global route and by a detailed route of the
+macro band alone, routed clean and gave ``SIGNOFF PASS``. Its row gives the
+derivative's figures.

@@ -680,7 +680,9 @@ Cases C1 to C5 were found when the plan of the compact derivative
 (Cunene-FIC Specification, section 15) was reviewed before its first
 script, and the plan was corrected before the stages were written. The
 cases and what covers them are given in the table below. The derivative
-was built, judged and signed off in Run 025.
+was built, judged and signed off in Run 025, and Run 026 built and judged it
+again from a clean checkout of ``0caed09``, with the same results in every
+row.
 
 ====  ========  ==============================  ==============================  ========================  ========================
 Case  Severity  Failing case                    Fix, or reason for none         Covered by                Status

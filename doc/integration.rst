@@ -76,6 +76,8 @@ Release 1.3 spare   889 ps (1.125 GHz)    ``views/spare/``      ``build/handoff_
 base
 Release 1.3 metal   889 ps (1.125 GHz)    ``views/ident/``      ``build/handoff_ident/``
 revision 1
+Release 1.4         889 ps (1.125 GHz)    ``views/compact/``    ``build/handoff_compact/``
+compact derivative
 ==================  ====================  ====================  ======================
 
 The spare base and the metal revision of release 1.3 are written by ``make

@@ -11,12 +11,13 @@ made it from a clean checkout, what it changed and what it left open. The
 run records are in ``runs/``. Each release after 1.0 keeps the outline of
 RTL freeze (commit ``4fe35da``): a die of 264.708 x 166.320 um around a
 core of 262.548 x 164.160 um, with the pins at the same places and in the
-same order.
+same order, but for the compact derivative of release 1.4, which keeps the
+pins' edges and order on a smaller die.
 
 The final DEFs of the layouts are named by the first eight digits of their
 MD5 in the table below. Every clean-checkout run since Run 018 rebuilt each
-layout of its day to these files byte for byte, and Run 024 rebuilt all
-five.
+layout of its day to these files byte for byte, and Run 026 rebuilt all
+six.
 
 =====================  ===================================  ==========
 Layout                 Configuration                        Final DEF
@@ -26,6 +27,7 @@ Release 1.1            ``signoff/cunene_fic_strict.toml``   0e726e02
 1.333 GHz grade        ``signoff/cunene_fic_1333.toml``     3ae4d245
 Spare base             ``signoff/cunene_fic_spare.toml``    50681fb1
 Metal revision 1       ``signoff/cunene_fic_ident.toml``    3f3a6a3f
+Compact derivative     ``signoff/cunene_fic_compact.toml``  e7d00e7a
 =====================  ===================================  ==========
 
 1 Release 1.0
@@ -144,3 +146,32 @@ it. The verdict is ``SIGNOFF OPEN``, its release run fails on that item, and
 setup on the ring inputs, because sign-off's timer takes the slew of arcs
 that a tie cell holds off at a gate output and the router's timer does not
 (integration notes, section 2).
+
+7 Release 1.4
+=============
+
+Release 1.4 is commit ``0caed09`` (Run 026, ``runs/026_release_1_4.rst``).
+It adds the compact derivative, ``cunene_fic_compact``: release 1.1's
+function, ports and cycle behaviour, from release 1.1's sources with no RTL
+change, implemented afresh on a die of 237.384 x 148.230 um (35,187 um2,
+20.1% smaller than release 1.1's) at 68.5% utilization (Cunene-FIC
+Specification, section 15). It is the one release whose outline differs
+from RTL freeze's; its pins keep release 1.1's edges, groups, order and
+pitch, and move with the shorter edges (integration notes, section 12).
+
+The band keeps release 1.1's six pairs with pin channels of 5.76 um, and
+the M5 straps repeat every 5.6 um so that a VDD and VSS pair stands at the
+centre of every channel. The derivative carries 38 spare groups from the
+start, fixed before global placement, and its tie nets are routed with the
+rest. One floorplan was judged, at placement, by its global route and by a
+detailed route of the band alone, and it routed clean (Run 025). The
+pictures below show release 1.1 and the derivative at the same scale
+(``make picture`` and ``make picture-compact``).
+
+.. image:: layout.png
+   :width: 800
+   :alt: routed layout of release 1.0, release 1.1's outline
+
+.. image:: layout_compact.png
+   :width: 717
+   :alt: routed layout of the compact derivative of release 1.4

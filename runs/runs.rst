@@ -44,6 +44,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 022    2026-12-26 21:00  metal revision  +124.9  0    +3.4     0         0 router, 0 deck        6,478.7   47,598
 025    2026-12-27 11:11  sign-off,       +110.4  0    +9.1     0         0 router, 0 deck        6,539.7   48,590
                          compact
+026    2026-12-27 14:49  release, all    +110.4  0    +9.1     0         0 router, 0 deck        6,539.7   48,590
+                         (compact)
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -131,3 +133,11 @@ off in the working tree (``025_compact_derivative.rst``): one floorplan,
 judged at placement, by its global route and by a detailed route of the
 macro band alone, routed clean and gave ``SIGNOFF PASS``. Its row gives the
 derivative's figures.
+
+Run 026 is release 1.4 from a clean checkout of ``0caed09``: ``make
+signoff`` rebuilt the five earlier layouts to Run 024's final DEFs and the
+compact derivative to Run 025's byte for byte, gave ``SIGNOFF PASS`` on five
+configurations and ``SIGNOFF OPEN`` on the metal revision (the frozen M1
+tool row), and every project check passed; the six parts of ``make
+handoff-check``, the rehearsal and the mask comparison passed
+(``026_release_1_4.rst``). Its figures equal Runs 024 and 025's.

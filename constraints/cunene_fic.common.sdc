@@ -20,9 +20,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM macros have a typical view only, so their delays get twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+# The SRAM macros have a typical view only, so their delays get twice the
+# derate. A derivative with other macros names their masters before it
+# sources these constraints.
+if {![info exists sram_masters]} {
+    set sram_masters {*/fakeram_256x128 */fakeram_256x64}
+}
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells $sram_masters]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells $sram_masters]
 
 source /opt/signoff/sdc.tcl
 

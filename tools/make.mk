@@ -3,13 +3,12 @@
 # ==============================================================================
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-KIT_LIBS    := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-               $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-               $(KIT_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz     \
-               $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz     \
-               $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib       \
-               $(KIT_LIB_DIR)/fakeram_256x128.lib                          \
-               $(KIT_LIB_DIR)/fakeram_256x64.lib
+KIT_CELL_LIBS := $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz     \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz     \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+KIT_LIBS       = $(KIT_CELL_LIBS) $(SYNTHESIS_MACRO_LIBS)
 
 SYNTHESIS_VERSION   := $(shell gatesyn --version 2>&1 | head -1)
 ROUTER_VERSION      := $(shell laypnr --version 2>&1 | head -1)
@@ -22,12 +21,15 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1 | head -1)
 
 SYNTHESIS_SCRIPT := tools/synth.tcl
 
+# Macro views that synthesis reads after the cells, one file a master
+SYNTHESIS_MACRO_LIBS ?= $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram_256x64.lib
+
 # $(call synthesize,SDC)
 define synthesize
 	mkdir -p $(LOGS)
 	rm -rf $(BUILD)/1_synth_stages
 	RESULTS_DIR=$(BUILD) LANES=$(LANES) NUM_THREADS=$(NUM_THREADS) \
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(1) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(1) SYNTH_MACRO_LIBS="$(SYNTHESIS_MACRO_LIBS)" \
 	gatesyn $(SYNTHESIS_SCRIPT) > $(LOGS)/1_synth.log 2>&1 \
 	    || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	grep -E "FLOW-040|Chip area" $(LOGS)/1_synth.log
@@ -85,6 +87,10 @@ endef
 # The reload sequence cases run one bench copy at a time with this command;
 # the script appends the sources, the bench and the plusargs.
 BENCH_SIMULATOR := poppy sim --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1
+
+# The wide tables' unit runs take this command; the script appends the
+# sources and the plusargs.
+WIDE_UNIT_SIMULATOR := poppy sim --timescale 1ns/1ps --top wide_tables_tb --seed 1
 
 # The scan shift and four-state scripts take the simulator's command line
 # from SIMULATOR: four states, with the cells' timing paths and checks off.

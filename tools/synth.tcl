@@ -15,8 +15,9 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+foreach macro_lib $::env(SYNTH_MACRO_LIBS) {
+    read_liberty $macro_lib
+}
 
 # Plain rising-edge flops only, because the floorplan stage swaps each one for
 # a scan flop: DFFHQx4 has no scan twin, and no scan flop has an asynchronous

@@ -47,7 +47,12 @@ include tools/make.mk
         compact-synth compact-floorplan compact-place compact-cts compact-route compact-eco compact compact-global-route compact-band-route compact-channels picture-compact-congestion \
         clock-report-compact vt-mix-compact floorplan-check-compact floorplan-bad-compact scan-shift-compact four-state-compact \
         random-start-compact sram-latency-compact spare-report-compact signoff-compact early-compact handoff-compact \
-        handoff-check-compact picture-compact compact-checks
+        handoff-check-compact picture-compact compact-checks \
+        wide-src wide-sim wide-sim-verilator wide-unit wide-synth wide-floorplan wide-place wide-cts wide-route wide-eco wide \
+        wide-global-route wide-band-route wide-channels picture-wide-congestion floorplan-check-wide \
+        floorplan-bad-wide early-wide clock-report-wide vt-mix-wide scan-shift-wide four-state-wide random-start-wide \
+        sram-latency-wide spare-report-wide signoff-wide handoff-wide handoff-check-wide lef-pins-bad picture-wide wide-checks \
+        signoff-chain-releases signoff-chain-derivatives
 
 all: gds
 
@@ -156,7 +161,8 @@ RELEASE        := $(BUILD)
 STRICT_SRC     := $(STRICT)/src
 STRICT_STAMPS  := $(STRICT)/stamps
 STRICT_PATCH   := eco/strict.patch
-STRICT_SOURCES := $(RTL_FILES) $(MODEL_FILES) $(sort $(wildcard model/*.py tb/* tests/*.py tests/cases/*))
+STRICT_SOURCES := $(RTL_FILES) $(MODEL_FILES) \
+                  $(filter-out %/__pycache__,$(sort $(wildcard model/*.py tb/* tests/*.py tests/cases/*)))
 STRICT_RTL      = $(sort $(shell ls $(STRICT_SRC)/rtl/*.sv))
 STRICT_SCRIPTS := flow/eco_strict.tcl scripts/eco_cones.py
 
@@ -1010,6 +1016,299 @@ compact-checks: $(COMPACT)/6_final.gds
 	echo "Compact derivative checks passed"
 
 # ------------------------------------------------------------------------------
+# Wide-word derivative (release 1.5)
+# ------------------------------------------------------------------------------
+
+# Release 1.1's patched sources with the tag table, the branch checker and the
+# memory wrapper of rtl/wide in place of the 256 x 128 and 256 x 64 ones, and
+# six 256 x 256 macros, implemented afresh at 889 ps on release 1.1's outline
+# in a build folder of its own.
+WIDE            := build/$(DESIGN)_wide
+WIDE_STAMPS     := $(WIDE)/stamps
+WIDE_SRC        := build/wide/src
+WIDE_OWN_RTL    := $(sort $(wildcard rtl/wide/*.sv))
+WIDE_OWN_MODELS := $(sort $(wildcard rtl/wide/models/*.sv))
+WIDE_REPLACED   := fic_tag_table.sv fic_branch_checker.sv fic_sram_256x128.sv fic_sram_256x64.sv \
+                   models/fakeram_256x128.sv models/fakeram_256x64.sv
+WIDE_RTL         = $(sort $(shell ls $(WIDE_SRC)/rtl/*.sv))
+WIDE_MODELS      = $(sort $(shell ls $(WIDE_SRC)/rtl/models/*.sv))
+WIDE_TB         := $(STRICT_SRC)/tb/cunene_fic_tb.sv
+WIDE_RUNS       := $(STRICT_SRC)/tb/runs.txt
+WIDE_MACROS     := fakeram7_256x256
+WIDE_MACRO_LIBS := $(foreach macro,$(WIDE_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+WIDE_FUNC_SDC   := constraints/$(DESIGN)_wide.func.sdc
+WIDE_SHIFT_SDC  := constraints/$(DESIGN)_wide.shift.sdc
+WIDE_SDC_FILES  := $(SDC_FILES) $(WIDE_FUNC_SDC) $(WIDE_SHIFT_SDC)
+
+$(WIDE)/%: private BUILD := $(WIDE)
+$(WIDE)/%: private LOGS  := $(WIDE)/logs
+
+$(WIDE_STAMPS)/src.sha: $(STRICT_SRC)/patched FORCE
+	@$(STAMP) $@ $(STRICT_SRC)/patched $(WIDE_OWN_RTL) $(WIDE_OWN_MODELS)
+
+$(WIDE_SRC)/assembled: $(WIDE_STAMPS)/src.sha
+	rm -rf $(WIDE_SRC)
+	mkdir -p $(WIDE_SRC)/rtl/models
+	cp $(STRICT_SRC)/rtl/*.sv $(WIDE_SRC)/rtl/
+	cp $(STRICT_SRC)/rtl/models/*.sv $(WIDE_SRC)/rtl/models/
+	rm $(addprefix $(WIDE_SRC)/rtl/,$(WIDE_REPLACED))
+	cp $(WIDE_OWN_RTL) $(WIDE_SRC)/rtl/
+	cp $(WIDE_OWN_MODELS) $(WIDE_SRC)/rtl/models/
+	cat $< > $@
+
+wide-src: $(WIDE_SRC)/assembled
+
+# The locked bench of release 1.1 on the derivative's RTL, in the simulator
+# and in Verilator, with the assertions of the RTL
+wide-sim: $(WIDE_SRC)/assembled
+	scripts/bench_runs.sh $(WIDE_RUNS) $(WIDE)/sim/simulator_runs \
+	    $(BENCH_SIMULATOR) $(WIDE_RTL) $(WIDE_MODELS) $(WIDE_TB)
+
+wide-sim-verilator: $(WIDE_SRC)/assembled
+	rm -rf $(WIDE)/sim/verilator
+	mkdir -p $(WIDE)/sim
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+	    --top-module $(BENCH_TOP) -Mdir $(WIDE)/sim/verilator -o bench \
+	    --output-split-cfuncs 1000 --output-groups $(NUM_THREADS) -j $(NUM_THREADS) \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(WIDE_RTL) $(WIDE_MODELS) $(WIDE_TB) > $(WIDE)/sim/verilator.log 2>&1 \
+	    || { tail -20 $(WIDE)/sim/verilator.log; exit 1; }
+	scripts/bench_runs.sh $(WIDE_RUNS) $(WIDE)/sim/verilator_runs $(WIDE)/sim/verilator/bench
+
+# Unit runs of the wide tag table and branch checker, with their bad cases,
+# in the simulator and in Verilator
+wide-unit: $(WIDE_SRC)/assembled
+	SIMULATOR="$(WIDE_UNIT_SIMULATOR)" NUM_THREADS=$(NUM_THREADS) tests/wide/run_wide_tables.sh
+
+$(WIDE_STAMPS)/synth.sha: $(WIDE_SRC)/assembled FORCE
+	@$(STAMP) $@ --text "LANES=$(LANES)" --text "$(SYNTHESIS_VERSION)" --text "MACROS=$(WIDE_MACROS)" \
+	    $(WIDE_RTL) $(WIDE_MODELS) $(WIDE_SDC_FILES) $(SYNTHESIS_SCRIPT) tools/make.mk
+
+$(WIDE)/1_synth.v: private RTL_FILES = $(WIDE_RTL)
+$(WIDE)/1_synth.v: private SYNTHESIS_MACRO_LIBS = $(WIDE_MACRO_LIBS)
+$(WIDE)/1_synth.v: $(WIDE_STAMPS)/synth.sha
+	$(call synthesize,$(WIDE_FUNC_SDC))
+
+wide-synth: $(WIDE)/1_synth.v
+
+# The derivative's flow keeps release 1.1's outline, pin table and grid, with
+# the band script of flow/macros_wide.tcl named by flow/wide.tcl: synthesis,
+# floorplan, a trial placement for the spare plan, the spare groups as fixed
+# cells, placement, scan, tree, routing, ECO and finish. Hold
+# repair also reads the shift constraints after the tree, after global
+# routing and in the ECO stage.
+WIDE_OUTLINE  := flow/wide.tcl
+WIDE_BAND     := flow/macros_wide.tcl
+WIDE_SETTINGS  = FLOW_OUTLINE=$(notdir $(WIDE_OUTLINE)) FLOW_MACROS="$(WIDE_MACROS)" \
+                 FLOW_SDC=$(abspath $(WIDE_FUNC_SDC)) FLOW_SHIFT_SDC=$(abspath $(WIDE_SHIFT_SDC))
+WIDE_PLAN     := $(WIDE)/spare.plan
+# The trial placement leaves cells inside the macros that stand back to
+# back, which the plan counts outside them. The spare base's 42 um grid then
+# gives 27 groups (513 spares, 1.18% of the trial's logic cells), and the
+# compact derivative's 35 um gives 35, whose 665 spares were 1.38% of the
+# 48,227 logic cells at sign-off. A 32 um grid gives 37 groups.
+WIDE_SPARE_PITCH   := 32
+WIDE_SPARE_SCRIPTS := flow/spare_fixed.tcl scripts/spare_plan.py scripts/spare_report.py
+WIDE_CTS      ?=
+WIDE_ROUTE    ?=
+# Hold at the SRAM inputs at FF bounds the SRAM clock latency tolerated, so
+# the ECO repairs hold at the SRAM clock pins with 16 ps more, as the compact
+# derivative's did.
+WIDE_ECO      ?= ECO_SRAM_HOLD_UNCERTAINTY=24
+WIDE_FINAL_FROM ?= 5_2_eco
+
+$(WIDE_STAMPS)/floorplan.sha: $(WIDE)/1_synth.v FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS)' $< $(FLOORPLAN_SCRIPTS) $(WIDE_OUTLINE) $(WIDE_BAND) tools/make.mk
+
+$(WIDE)/2_floorplan.odb $(WIDE)/2_floorplan.def &: $(WIDE_STAMPS)/floorplan.sha
+	$(call route,flow/floorplan.tcl,2_floorplan,$(WIDE_SETTINGS))
+
+# The spare plan comes from a trial placement without spares, and the
+# groups then stand as fixed cells before the real global placement.
+$(WIDE_STAMPS)/spare_trial.sha: $(WIDE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS)' $< $(PLACE_SCRIPTS) $(WIDE_OUTLINE) $(WIDE_BAND) $(WIDE_SDC_FILES) tools/make.mk
+
+$(WIDE)/3_spare_trial.def: $(WIDE_STAMPS)/spare_trial.sha
+	$(call route,flow/place.tcl,3_spare_trial,PLACE_STAGE=trial $(WIDE_SETTINGS))
+
+$(WIDE_STAMPS)/spare_plan.sha: $(WIDE)/3_spare_trial.def FORCE
+	@$(STAMP) $@ --text "PITCH=$(WIDE_SPARE_PITCH)" $< scripts/spare_plan.py scripts/spare_report.py
+
+$(WIDE_PLAN): $(WIDE_STAMPS)/spare_plan.sha
+	python3 scripts/spare_plan.py --early --outside-macros --pitch $(WIDE_SPARE_PITCH) --def $(WIDE)/3_spare_trial.def --plan $@ \
+	    $(foreach lef,asap7sc7p5t_28_L_1x_220121a.lef $(WIDE_MACROS:=.lef),--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef))
+
+$(WIDE_STAMPS)/place_global.sha: $(WIDE)/2_floorplan.odb $(WIDE_PLAN) FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS)' $< $(WIDE_PLAN) $(PLACE_SCRIPTS) \
+	    $(WIDE_OUTLINE) $(WIDE_BAND) $(WIDE_SPARE_SCRIPTS) $(WIDE_SDC_FILES) tools/make.mk
+
+$(WIDE)/3_place_global.odb $(WIDE)/3_place_global.def &: $(WIDE_STAMPS)/place_global.sha
+	$(call route,flow/place.tcl,3_place_global,PLACE_STAGE=global FLOW_SPARE_PLAN=$(abspath $(WIDE_PLAN)) $(WIDE_SETTINGS))
+
+$(WIDE_STAMPS)/place_detail.sha: $(WIDE)/3_place_global.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS)' $< $(PLACE_SCRIPTS) $(WIDE_OUTLINE) $(WIDE_BAND) $(WIDE_SDC_FILES) tools/make.mk
+
+$(WIDE)/3_place_detail.odb $(WIDE)/3_place_detail.def $(WIDE)/3_place_detail.v &: $(WIDE_STAMPS)/place_detail.sha
+	$(call route,flow/place.tcl,3_place_detail,PLACE_STAGE=detail $(WIDE_SETTINGS))
+
+$(WIDE_STAMPS)/cts.sha: $(WIDE)/3_place_detail.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS) $(WIDE_CTS)' $< $(CTS_SCRIPTS) $(WIDE_OUTLINE) $(WIDE_BAND) $(WIDE_SDC_FILES) tools/make.mk
+
+$(WIDE)/4_cts.odb $(WIDE)/4_cts.def &: $(WIDE_STAMPS)/cts.sha
+	$(call route,flow/cts.tcl,4_cts,$(WIDE_SETTINGS) $(WIDE_CTS))
+
+$(WIDE_STAMPS)/route.sha: $(WIDE)/4_cts.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS) $(WIDE_ROUTE)' $< $(ROUTE_SCRIPTS) $(WIDE_OUTLINE) $(WIDE_BAND) $(WIDE_SDC_FILES) tools/make.mk
+
+$(WIDE)/5_route.odb $(WIDE)/5_route.def &: $(WIDE_STAMPS)/route.sha
+	$(call route,flow/route.tcl,5_route,$(WIDE_SETTINGS) $(WIDE_ROUTE))
+
+$(WIDE_STAMPS)/eco.sha: $(WIDE)/5_route.odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text '$(WIDE_SETTINGS) $(WIDE_ECO)' $< $(ECO_SCRIPTS) $(WIDE_OUTLINE) $(WIDE_BAND) $(WIDE_SDC_FILES) tools/make.mk
+
+$(WIDE)/5_2_eco.odb $(WIDE)/5_2_eco.def &: $(WIDE_STAMPS)/eco.sha
+	$(call route,flow/eco.tcl,5_2_eco,$(WIDE_SETTINGS) $(WIDE_ECO))
+
+$(WIDE_STAMPS)/final.sha: $(WIDE)/$(WIDE_FINAL_FROM).odb FORCE
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "FINAL_FROM=$(WIDE_FINAL_FROM)" $< $(FINAL_SCRIPTS) tools/make.mk
+
+$(WIDE)/6_final.odb $(WIDE)/6_final.def $(WIDE)/6_final.v $(WIDE)/6_final.gds &: $(WIDE_STAMPS)/final.sha
+	$(call route,flow/finish.tcl,6_final,FINISH_FROM=$(WIDE_FINAL_FROM) $(FINAL_VARIABLES))
+
+wide-synth:     $(WIDE)/1_synth.v
+wide-floorplan: $(WIDE)/2_floorplan.def
+wide-place:     $(WIDE)/3_place_detail.def
+wide-cts:       $(WIDE)/4_cts.def
+wide-route:     $(WIDE)/5_route.def
+wide-eco:       $(WIDE)/5_2_eco.def
+wide:           $(WIDE)/6_final.gds
+
+# The global route alone, to judge congestion and timing before detailed routing
+wide-global-route: private BUILD := $(WIDE)
+wide-global-route: private LOGS  := $(WIDE)/logs
+wide-global-route: $(WIDE)/4_cts.odb
+	$(call route,flow/route.tcl,5_1_grt,GLOBAL_ROUTE_ONLY=1 $(WIDE_SETTINGS) $(WIDE_ROUTE))
+
+# The macro band alone in detailed routing, after the global route and its
+# repair, with its router markers and global route edges counted by pin
+# channel: a floorplan is judged by it before the whole block is routed.
+WIDE_CHANNEL_OPTIONS := --macros 6 --max-channel 25
+wide-band-route: private BUILD := $(WIDE)
+wide-band-route: private LOGS  := $(WIDE)/logs
+wide-band-route: wide-global-route
+	$(call route,flow/band_route.tcl,5_band_route,$(WIDE_SETTINGS))
+	python3 scripts/channel_report.py --def $(WIDE)/5_1_grt.def --congestion $(WIDE)/5_1_grt_congestion.rpt \
+	    --drc $(WIDE)/5_band_route_drc.rpt --report $(WIDE)/channels_band.txt $(WIDE_CHANNEL_OPTIONS)
+
+# Each pin channel after the route stage: its cells and density, the macro
+# pins that face it, the global route's edges over capacity after repair and
+# the router's markers. It reads the database that the route stage writes
+# before its detailed route, so it also reports a route that failed.
+wide-channels:
+	python3 scripts/channel_report.py --def $(WIDE)/5_1_grt.def --congestion $(WIDE)/5_1_grt_congestion.rpt \
+	    --drc $(WIDE)/5_route_drc.rpt --report $(WIDE)/channels.txt $(WIDE_CHANNEL_OPTIONS)
+
+# The congestion picture of a floorplan: OpenROAD's estimate of routing
+# congestion (RUDY) over the clock-tree DEF, as a heat map
+picture-wide-congestion: private LOGS := $(WIDE)/logs
+picture-wide-congestion: $(WIDE)/4_cts.def
+	PICTURE_CONGESTION=1 $(call draw_picture,$<,$(WIDE)/congestion.png,800)
+
+# Project checks of the derivative's layout, with release 1.1's outline and
+# the derivative's band, its own chain table, spare report and RTL, and its
+# own sign-off run
+WIDE_CONFIG  := signoff/$(DESIGN)_wide.toml
+WIDE_HANDOFF := build/handoff_wide
+
+# The floorplan check holds release 1.1's outline with the derivative's band
+floorplan-check-wide: $(WIDE)/2_floorplan.def $(WIDE)/3_place_detail.def
+	python3 scripts/check_floorplan.py --outline wide --floorplan $(WIDE)/2_floorplan.def --placed $(WIDE)/3_place_detail.def
+
+# The floorplan check against a moved pin, a grown outline and a strap moved
+# onto the end of a macro's supply bars
+floorplan-bad-wide: $(WIDE)/2_floorplan.def $(WIDE)/3_place_detail.def
+	python3 tests/cases/floorplan_bad.py --outline wide --floorplan $(WIDE)/2_floorplan.def \
+	    --placed $(WIDE)/3_place_detail.def --out $(WIDE)/tests
+
+early-wide: $(WIDE)/3_place_detail.def
+	signoff run $(WIDE_CONFIG) --early $< --out $(SIGNOFF)/early_wide
+
+# One master serves both tables, so the clock report, the clock groups and
+# the latency search take the tag and bitmap macros by instance, each with
+# its own floor.
+WIDE_SRAM_GROUPS := u_tag_table.* {tag macros} u_branch.* {bitmap macros}
+WIDE_SRAM_FLOOR  := u_tag_table.* 14 u_branch.* 10
+WIDE_CHECKS      := clock-report-wide vt-mix-wide floorplan-check-wide scan-shift-wide four-state-wide \
+                    random-start-wide sram-latency-wide spare-report-wide
+WIDE_HELD        := $(foreach file,2_floorplan.def 3_place_global.scan.rpt 3_place_detail.def 6_final.def 6_final.v 6_final.odb 6_final.gds,-o $(WIDE)/$(file))
+WIDE_SPARE_REPORT := $(WIDE_HANDOFF)/spare/$(DESIGN)_spare_report.txt
+WIDE_HANDOFF_SETTINGS = HANDOFF=$(WIDE_HANDOFF) HANDOFF_SOURCE=$(WIDE) HANDOFF_REFERENCE=$(SIGNOFF)/wide \
+                        HANDOFF_SDC_NAME=$(DESIGN)_wide HANDOFF_SDC_FILES="$(WIDE_SDC_FILES)" \
+                        HANDOFF_FUNC_SDC=$(WIDE_FUNC_SDC) FLOW_MACROS="$(WIDE_MACROS)" \
+                        SRAM_GROUPS='$(WIDE_SRAM_GROUPS)' SRAM_LATENCY_FLOOR='$(WIDE_SRAM_FLOOR)'
+
+clock-report-wide: private BUILD := $(WIDE)
+clock-report-wide: $(WIDE)/6_final.def
+	CLOCK_REPORT_SDC=$(WIDE_FUNC_SDC) SRAM_GROUPS='$(WIDE_SRAM_GROUPS)' $(call clock_report,$<)
+
+vt-mix-wide: $(WIDE)/6_final.def
+	python3 scripts/vt_mix.py $<
+
+scan-shift-wide: $(WIDE)/6_final.v $(WIDE_SRC)/assembled
+	SIMULATOR="$(GATE_SIMULATOR)" SCAN_SHIFT_MODELS=$(WIDE_SRC)/rtl/models \
+	    scripts/scan_shift.sh $< $(WIDE)/3_place_global.scan.rpt
+
+four-state-wide: $(WIDE)/6_final.v $(WIDE_SRC)/assembled
+	SIMULATOR="$(GATE_SIMULATOR)" scripts/four_state.sh --rtl $(WIDE_SRC)/rtl $<
+
+random-start-wide: $(WIDE_SRC)/assembled
+	SIMULATOR="$(RANDOM_START_SIMULATOR)" RANDOM_START_SEEDS="$(RANDOM_START_SEEDS)" \
+	    scripts/random_start.sh $(WIDE_RUNS) $(WIDE)/random_start $(WIDE_RTL) $(WIDE_MODELS) $(WIDE_TB)
+
+sram-latency-wide: $(WIDE)/6_final.def
+	$(MAKE) --no-print-directory $(WIDE_HELD) sram-latency $(WIDE_HANDOFF_SETTINGS)
+
+# The spare report of the derivative is a hand-off view
+$(WIDE_SPARE_REPORT): $(WIDE)/6_final.def scripts/spare_report.py
+	mkdir -p $(@D)
+	python3 scripts/spare_report.py $< --report $@
+
+spare-report-wide: $(WIDE_SPARE_REPORT)
+
+signoff-wide: $(WIDE)/6_final.gds
+	signoff run $(WIDE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/wide
+
+handoff-wide: $(WIDE)/6_final.gds
+	$(MAKE) --no-print-directory $(WIDE_HELD) handoff $(WIDE_SPARE_REPORT) $(WIDE_HANDOFF_SETTINGS)
+
+# The views against the derivative's own sign-off, and its abstract's pin
+# blocks against release 1.1's, whose place in the chip floorplan it takes
+handoff-check-wide:
+	@failed=""; \
+	$(MAKE) --no-print-directory $(WIDE_HELD) handoff-check-views $(WIDE_HANDOFF_SETTINGS) || failed="$$failed views"; \
+	python3 scripts/compare_lef_pins.py --reference views/$(DESIGN).lef --lef $(WIDE_HANDOFF)/lef/$(DESIGN).lef \
+	    || failed="$$failed lef-pins"; \
+	if [ -n "$$failed" ]; then echo "Hand-off checks of the wide-word derivative failed:$$failed"; exit 1; fi; \
+	echo "Hand-off checks of the wide-word derivative passed"
+
+# The pin comparison against a moved pin and a swapped pin order
+lef-pins-bad:
+	python3 tests/cases/lef_pins_bad.py --reference views/$(DESIGN).lef --out build/lef_pins_bad
+
+# The derivative at the scale of release 1.1's picture
+picture-wide: private LOGS := $(WIDE)/logs
+picture-wide: $(WIDE)/6_final.def
+	$(call draw_picture,$<,doc/layout_wide.png,800)
+
+wide-checks: $(WIDE)/6_final.gds
+	@failed=""; \
+	for check in $(WIDE_CHECKS); do \
+	    $(MAKE) --no-print-directory $(STRICT_HELD) $(WIDE_HELD) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Wide-word derivative checks failed:$$failed"; exit 1; fi; \
+	echo "Wide-word derivative checks passed"
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
@@ -1063,20 +1362,20 @@ SIGNOFF_CHECKS := clock-report vt-mix floorplan-check scan-shift four-state
 HELD_LAYOUT    := $(foreach file,2_floorplan.def 3_place_detail.def 6_final.def 6_final.v,-o $(BUILD)/$(file))
 
 # Release 1.0 is rebuilt and signed off, and release 1.1 is made from it by
-# the ECO and signed off with its own configuration. The 1.333 GHz grade of
-# release 1.2 is built afresh from release 1.1's sources, and release 1.3's
-# spare base and metal revision are ECOs on release 1.1's layout, each
-# signed off with its own configuration. The compact derivative of release
-# 1.4 is built afresh from release 1.1's sources. Each has its own views.
-# The sign-off command exits 0 on OPEN, so the target reads each verdict and
-# fails unless all six are SIGNOFF PASS.
+# the ECO and signed off with its own configuration. Release 1.3's spare
+# base and metal revision are ECOs on release 1.1's layout. The 1.333 GHz
+# grade of release 1.2, the compact derivative of release 1.4 and the
+# wide-word derivative of release 1.5 are built afresh from release 1.1's
+# sources. Each has its own configuration and views. The sign-off command
+# exits 0 on OPEN, so the target reads each verdict and fails unless all
+# seven are SIGNOFF PASS.
 STRICT_HELD := $(foreach file,6_final.def 6_final.v 6_final.odb 6_final.gds 5_2_strict.scan.rpt,-o $(STRICT)/$(file))
 
-# The six sign-off runs go two at a time, each with NUM_THREADS, and every
+# The seven sign-off runs go two at a time, each with NUM_THREADS, and every
 # run is made even when another fails.
 SIGNOFF_JOBS    ?= 2
 SIGNOFF_CONFIGS := full:$(CONFIG) strict:$(STRICT_CONFIG) grade:$(GRADE_CONFIG) spare:$(SPARE_CONFIG) \
-                   ident:$(IDENT_CONFIG) compact:$(COMPACT_CONFIG)
+                   ident:$(IDENT_CONFIG) compact:$(COMPACT_CONFIG) wide:$(WIDE_CONFIG)
 SIGNOFF_RUNS    := $(foreach pair,$(SIGNOFF_CONFIGS),signoff-run-$(word 1,$(subst :, ,$(pair))))
 
 signoff-run-%:
@@ -1084,20 +1383,40 @@ signoff-run-%:
 	signoff run $(word 2,$(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS)))) -j $(NUM_THREADS) --out $(SIGNOFF)/$* \
 	    > $(SIGNOFF)/$*.log 2>&1; status=$$?; tail -1 $(SIGNOFF)/$*.log; exit $$status
 
+# The layouts are built in two chains at once, each with NUM_THREADS and each
+# step after the last: release 1.0 and the ECOs that follow from it, and the
+# layouts built afresh from release 1.1's sources. The inputs that both read
+# are made before them, and each chain's sub-makes run one job at a time.
+SIGNOFF_SHARED  = $(STRICT_SRC)/patched $(WIDE_SRC)/assembled $(TIMER_LIBS)
+
+signoff-chain-releases:
+	@mkdir -p $(SIGNOFF)
+	{ $(MAKE) -j1 gds && \
+	  $(MAKE) -j1 handoff && \
+	  $(MAKE) -j1 eco-strict && \
+	  $(MAKE) -j1 handoff HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT) && \
+	  $(MAKE) -j1 spare && \
+	  $(MAKE) -j1 handoff-spare && \
+	  $(MAKE) -j1 ident && \
+	  $(MAKE) -j1 handoff-ident; } > $(SIGNOFF)/chain_releases.log 2>&1 \
+	    || { tail -30 $(SIGNOFF)/chain_releases.log; exit 1; }
+	@echo "Layouts of releases 1.0, 1.1 and 1.3 built, with their views"
+
+signoff-chain-derivatives:
+	@mkdir -p $(SIGNOFF)
+	{ $(MAKE) -j1 grade && \
+	  $(MAKE) -j1 handoff-grade && \
+	  $(MAKE) -j1 compact && \
+	  $(MAKE) -j1 handoff-compact && \
+	  $(MAKE) -j1 wide && \
+	  $(MAKE) -j1 handoff-wide; } > $(SIGNOFF)/chain_derivatives.log 2>&1 \
+	    || { tail -30 $(SIGNOFF)/chain_derivatives.log; exit 1; }
+	@echo "Layouts of the grade and the two derivatives built, with their views"
+
 signoff:
 	$(MAKE) clean
-	$(MAKE) gds
-	$(MAKE) handoff
-	$(MAKE) eco-strict
-	$(MAKE) handoff HANDOFF=$(STRICT_HANDOFF) HANDOFF_SOURCE=$(STRICT)
-	$(MAKE) grade
-	$(MAKE) handoff-grade
-	$(MAKE) spare
-	$(MAKE) handoff-spare
-	$(MAKE) ident
-	$(MAKE) handoff-ident
-	$(MAKE) compact
-	$(MAKE) handoff-compact
+	$(MAKE) -j1 $(SIGNOFF_SHARED)
+	$(MAKE) -j 2 signoff-chain-releases signoff-chain-derivatives
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || failed="$$failed signoff-runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -1109,10 +1428,11 @@ signoff:
 	$(MAKE) --no-print-directory $(HELD_LAYOUT) $(STRICT_HELD) $(SPARE_HELD) $(IDENT_HELD) ident-checks \
 	    || failed="$$failed ident-checks"; \
 	$(MAKE) --no-print-directory $(STRICT_HELD) $(COMPACT_HELD) compact-checks || failed="$$failed compact-checks"; \
+	$(MAKE) --no-print-directory $(STRICT_HELD) $(WIDE_HELD) wide-checks || failed="$$failed wide-checks"; \
 	python3 scripts/signoff_verdicts.py $(foreach pair,$(SIGNOFF_CONFIGS),$(SIGNOFF)/$(word 1,$(subst :, ,$(pair)))) \
 	    || failed="$$failed verdicts"; \
 	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed, and all six configurations are signed off"
+	echo "Sign-off and project checks passed, and all seven configurations are signed off"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -1140,8 +1460,10 @@ HANDOFF_SPEF    := $(HANDOFF)/spef/$(DESIGN).spef
 HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_MODELS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(DESIGN)_$(corner).lib)
 HANDOFF_VIEWS   := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODELS)
+FLOW_MACROS     ?=
+SRAM_GROUPS     ?=
 HANDOFF_SETTINGS = FLOW_BUILD=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF) HANDOFF_TIMER_LIBS=$(abspath $(TIMER_LIB_DIR)) \
-                   HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME)
+                   HANDOFF_SDC_NAME=$(HANDOFF_SDC_NAME) FLOW_MACROS="$(FLOW_MACROS)"
 
 # Reports that go out with the views, as make targets of their own
 HANDOFF_REPORTS  = $(CLOCK_GROUPS_REPORT) $(SRAM_LATENCY_REPORT)
@@ -1228,6 +1550,7 @@ CLOCK_GROUPS_REPORT := $(HANDOFF)/clock/$(DESIGN)_clock_groups.rpt
 
 $(CLOCK_GROUPS_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/clock_groups.tcl scripts/clock_session.tcl $(HANDOFF_FUNC_SDC)
 	CLOCK_GROUPS_DEF=$< CLOCK_GROUPS_REPORT=$@ CLOCK_GROUPS_WORK=$(HANDOFF_SOURCE) CLOCK_GROUPS_SDC=$(HANDOFF_FUNC_SDC) \
+	SRAM_GROUPS='$(SRAM_GROUPS)' \
 	openroad -exit -no_init -no_splash scripts/clock_groups.tcl
 
 clock-groups: $(CLOCK_GROUPS_REPORT)
@@ -1240,7 +1563,7 @@ SRAM_LATENCY_REPORT := $(HANDOFF)/clock/$(DESIGN)_sram_latency.rpt
 
 $(SRAM_LATENCY_REPORT): $(HANDOFF_SOURCE)/6_final.def scripts/sram_latency.tcl scripts/clock_session.tcl $(HANDOFF_FUNC_SDC)
 	SRAM_LATENCY_DEF=$< SRAM_LATENCY_WORK=$(HANDOFF_SOURCE) SRAM_LATENCY_REPORT=$@ SRAM_LATENCY_SDC=$(HANDOFF_FUNC_SDC) \
-	SRAM_LATENCY_FLOOR="$(SRAM_LATENCY_FLOOR)" \
+	SRAM_LATENCY_FLOOR="$(SRAM_LATENCY_FLOOR)" SRAM_GROUPS='$(SRAM_GROUPS)' \
 	SRAM_LATENCY_THREADS=$(NUM_THREADS) openroad -exit -no_init -no_splash scripts/sram_latency.tcl
 
 sram-latency: $(SRAM_LATENCY_REPORT)
@@ -1267,8 +1590,8 @@ handoff-check-views: handoff
 
 # The views of release 1.0 against its sign-off, those of release 1.1
 # against the sign-off of the ECO, and those of the 1.333 GHz grade, the
-# spare base, the metal revision and the compact derivative against their
-# own sign-offs
+# spare base, the metal revision and the two derivatives against their own
+# sign-offs, with the wide-word derivative's pins against release 1.1's
 handoff-check:
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-check-views || failed="$$failed release-1.0"; \
@@ -1278,6 +1601,7 @@ handoff-check:
 	$(MAKE) --no-print-directory handoff-check-spare || failed="$$failed spare-base"; \
 	$(MAKE) --no-print-directory handoff-check-ident || failed="$$failed metal-revision"; \
 	$(MAKE) --no-print-directory handoff-check-compact || failed="$$failed compact"; \
+	$(MAKE) --no-print-directory handoff-check-wide || failed="$$failed wide"; \
 	if [ -n "$$failed" ]; then echo "Hand-off checks failed:$$failed"; exit 1; fi; \
 	echo "Hand-off checks passed"
 
@@ -1328,6 +1652,6 @@ random-start:
 clean:
 	rm -rf $(BUILD) $(SIGNOFF) $(HANDOFF) $(STRICT) $(STRICT_HANDOFF) $(GRADE) $(GRADE_HANDOFF) $(TIMER_LIB_DIR) \
 	    $(SPARE) $(SPARE_HANDOFF) build/ident* $(IDENT_HANDOFF) $(COMPACT) $(COMPACT_HANDOFF) \
-	    build/sim build/random_start
+	    $(WIDE) $(WIDE_HANDOFF) build/wide build/wide_unit build/lef_pins_bad build/sim build/random_start
 
 FORCE:

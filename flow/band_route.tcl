@@ -29,7 +29,7 @@ set libs      $platform/lib/NLDM
 set_thread_count [setting FLOW_THREADS 8]
 
 # The fake SRAM views are typical-only, so one file serves both corners.
-set macro_libs [list $libs/fakeram_256x128.lib $libs/fakeram_256x64.lib]
+set macro_libs [lmap macro [setting FLOW_MACROS {fakeram_256x128 fakeram_256x64}] {string cat $libs/$macro.lib}]
 define_corners slow fast
 source $flow_dir/vt.tcl
 foreach {corner name} {slow SS fast FF} {

@@ -72,7 +72,7 @@ puts [format "Starting utilization %.2f %% in the held outline (%.0f %% planned)
 # Macros, pins and grid
 # ------------------------------------------------------------------------------
 
-source $flow_dir/macros.tcl
+source $flow_dir/$band_script
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl
 

@@ -56,9 +56,11 @@ foreach flavour $flavours {
         if {$step ne "parasitics"} { read_liberty $file }
     }
 }
+set macro_masters [setting FLOW_MACROS {fakeram_256x128 fakeram_256x64}]
 if {$step ne "parasitics"} {
-    read_liberty $libs/fakeram_256x128.lib
-    read_liberty $libs/fakeram_256x64.lib
+    foreach macro $macro_masters {
+        read_liberty $libs/$macro.lib
+    }
 }
 
 # The abstract and the models are written by the router from its database.
@@ -70,8 +72,9 @@ if {$step in {abstract model} || ($step eq "paths" && [setting HANDOFF_PATHS_FRO
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach lef [lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] { read_lef $lef }
-    read_lef $platform/lef/fakeram_256x128.lef
-    read_lef $platform/lef/fakeram_256x64.lef
+    foreach macro $macro_masters {
+        read_lef $platform/lef/$macro.lef
+    }
     read_def $build_dir/6_final.def
 }
 

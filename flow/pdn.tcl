@@ -48,7 +48,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins are horizontal M4 bars across the whole macro, which
 # the M5 straps of the core grid cross.
-define_pdn_grid -name banks -macro -cells {fakeram_256x128 fakeram_256x64} \
+define_pdn_grid -name banks -macro -cells $macro_masters \
     -voltage_domains CORE -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid banks -layers {M4 M5}
 

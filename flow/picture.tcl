@@ -22,8 +22,7 @@ if {[info exists ::env(PICTURE_PNG)]} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 # Every flavour's cells, since a layout may hold LVT, SLVT and RVT cells
 foreach flavour {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram_256x64.lef
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x256} { read_lef $platform/lef/$macro.lef }
 read_def $def_file
 
 # PICTURE_CONGESTION draws OpenROAD's estimate of routing congestion (RUDY,

@@ -378,8 +378,8 @@ foreach inst [$block getInsts] {
     }
     lappend macros $inst
 }
-if {[llength $macros] != 16} {
-    lappend faults "[llength $macros] macros found, 16 expected"
+if {[llength $macros] != $macro_count} {
+    lappend faults "[llength $macros] macros found, $macro_count expected"
 }
 
 # Supply pins: each one on its net, and each net one connected grid

@@ -26,11 +26,20 @@ set_thread_count $thread_count
 # Slow corner only: SS, 0.63 V, 100 C, in each flavour that the flow reads
 source $flow_dir/vt.tcl
 
+# SRAM masters of the block. A derivative with other macros names its own in
+# FLOW_MACROS, since its outline file is read after the libraries.
+set macro_masters {fakeram_256x128 fakeram_256x64}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+    set macro_masters $::env(FLOW_MACROS)
+}
+
 set liberty_files [vt_corner_libraries $platform/lib/NLDM SS]
-lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib
+foreach macro $macro_masters {
+    lappend liberty_files $platform/lib/NLDM/$macro.lib
+}
 
 set lef_files [concat [list $platform/lef/asap7_tech_1x_201209.lef] [vt_cell_lefs $platform/lef] \
-    [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]]
+    [lmap macro $macro_masters {string cat $platform/lef/$macro.lef}]]
 
 foreach liberty $liberty_files {
     read_liberty $liberty
@@ -89,6 +98,7 @@ set core_margin        1.08
 # pins, and the floorplan only reports the utilization that it gives.
 set core_width         262.548
 set core_height        164.160
+set macro_count        16
 set macro_halo_x       1.0
 set macro_halo_y       2.0
 set macro_tier_gap     0.192
@@ -126,7 +136,9 @@ set scan_chains_ring   1
 # ------------------------------------------------------------------------------
 
 # FLOW_OUTLINE names a file in flow/ whose settings replace those above, such
-# as the compact derivative's outline and straps.
+# as the compact derivative's outline and straps, or the wide-word
+# derivative's band script.
+set band_script macros.tcl
 if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
     source $flow_dir/$::env(FLOW_OUTLINE)
 }

@@ -20,6 +20,7 @@ import sys
 
 HALO_X_UM = 1.0
 HALO_Y_UM = 2.0
+MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")
 
 
 class InputError(Exception):
@@ -100,6 +101,9 @@ def main():
     parser.add_argument("--congestion", required=True, help="congestion report of the route stage's global route")
     parser.add_argument("--drc", required=True, help="DRC report of the route stage's detailed route")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--macros", type=int, default=16, help="macros that the DEF must place")
+    parser.add_argument("--max-channel", type=float, default=12.0,
+                        help="widest gap in um between two facing macros that is taken as a channel")
     arguments = parser.parse_args()
 
     try:
@@ -108,7 +112,7 @@ def main():
             raise InputError("FLOW_HOME is not set")
         lef = pathlib.Path(flow_home) / "platforms" / "asap7" / "lef"
         sizes = read_sizes([lef / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
-                           + [lef / "fakeram_256x128.lef", lef / "fakeram_256x64.lef"])
+                           + [lef / f"{master}.lef" for master in MACRO_MASTERS])
         cells, macro_pins = read_def(args_path(arguments.def_file), sizes)
         overflow = read_boxes(arguments.congestion, r"violation type:\s*(.+)$")
         markers = read_boxes(arguments.drc, r"violation type:\s*(.+)$")
@@ -117,15 +121,16 @@ def main():
         return 2
 
     # Channels from the macro rows: a macro's east edge facing another's west
-    # edge within 12 um, over the height that both share
+    # edge within the widest channel, over the height that both share
     macros = sorted((box, name, master) for name, master, box in cells if master.startswith("fakeram"))
-    if len(macros) != 16:
-        print(f"ERROR: channel report cannot run: {len(macros)} macros, 16 expected")
+    if len(macros) != arguments.macros:
+        print(f"ERROR: channel report cannot run: {len(macros)} macros, {arguments.macros} expected")
         return 2
     channels = []
     for west_box, west, _ in macros:
         facing = [(east_box, east) for east_box, east, _ in macros
-                  if 1.0 < east_box[0] - west_box[2] < 12 and east_box[1] < west_box[3] and west_box[1] < east_box[3]]
+                  if 1.0 < east_box[0] - west_box[2] < arguments.max_channel
+                  and east_box[1] < west_box[3] and west_box[1] < east_box[3]]
         if not facing:
             continue
         east_box, east = min(facing)

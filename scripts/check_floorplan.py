@@ -28,6 +28,8 @@ OUTLINES = {
                 "overlay": None},
     "compact": {"utilization": 68.0, "tolerance": 2.0, "die": (237.384, 148.230), "core": (235.224, 146.070),
                 "overlay": "compact.tcl"},
+    "wide": {"utilization": 53.0, "tolerance": 1.0, "die": (264.708, 166.320), "core": (262.548, 164.160),
+             "overlay": "wide.tcl"},
 }
 UTILIZATION = OUTLINES["release"]["utilization"]
 DIE_UM = OUTLINES["release"]["die"]
@@ -48,6 +50,13 @@ MAIN_CHAINS = 8
 RING_CHAINS = 1
 TAG_MASTER = "fakeram_256x128"
 BITMAP_MASTER = "fakeram_256x64"
+# The wide-word derivative's one master serves both tables, which its
+# instance paths tell apart
+WIDE_MASTER = "fakeram7_256x256"
+WIDE_TABLES = {"u_tag_table": 4, "u_branch": 2}
+WIDE_PAIRS = (("u_tag_table", 0, 1), ("u_tag_table", 2, 3), ("u_branch", 0, 1))
+BAR_INSET_UM = 0.048
+MACRO_STRAPS_MIN = 2
 RESET_PORTS = {"rst_n", "ring_rst_n"}
 
 
@@ -443,6 +452,88 @@ def check_macros(placed, masters, settings, core, row_height, report):
     report.info(f"keep-outs {halo_x} um at the pin edges and {halo_y} um under the band, {intruders} cells inside")
 
 
+def check_wide_macros(floorplan, placed, masters, settings, core, row_height, report):
+    """Six macros of one master in three mirrored pairs along the north edge,
+    and every M5 strap over a macro clear of the ends of its supply bars."""
+    print("Macros (wide-word derivative)")
+    halo_x = float(settings["macro_halo_x"])
+    halo_y = float(settings["macro_halo_y"])
+    tables = {path: {} for path in WIDE_TABLES}
+    for name, component in placed["components"].items():
+        if not masters[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        if not report.check(component["master"] == WIDE_MASTER, f"unexpected macro {name} ({component['master']})"):
+            continue
+        report.check(component["status"] == "FIXED", f"macro {name} is {component['status']}, not FIXED")
+        path = name.split(".")[0].split("/")[0]
+        if not report.check(path in tables, f"macro {name} belongs to no table"):
+            continue
+        number = bank_number(name)
+        report.check(number not in tables[path], f"two {path} macros numbered {number}")
+        tables[path][number] = (name, component, instance_box(component, masters))
+    for path, count in WIDE_TABLES.items():
+        report.check(sorted(tables[path]) == list(range(count)),
+                     f"{path} macros are {sorted(tables[path])}, not 0 to {count - 1}")
+    if report.faults:
+        return
+
+    # Pairs from west to east, pins facing a shared channel, backs abutting
+    channels = []
+    pairs = [(tables[path][west], tables[path][east]) for path, west, east in WIDE_PAIRS]
+    for index, (west, east) in enumerate(pairs):
+        report.check(west[1]["orient"] == "FN", f"{west[0]} is {west[1]['orient']}, not FN (MY, pins east)")
+        report.check(east[1]["orient"] == "N", f"{east[0]} is {east[1]['orient']}, not N (R0, pins west)")
+        report.check(abs(west[2][1] - east[2][1]) < 1e-6, f"{west[0]} and {east[0]} are not side by side")
+        channels.append(east[2][0] - west[2][2])
+        if index + 1 < len(pairs):
+            gap = pairs[index + 1][0][2][0] - east[2][2]
+            report.check(abs(gap) <= ABUT_TOLERANCE_UM, f"backs of pairs {index} and {index + 1} are {gap:.3f} um apart")
+    report.check(min(channels) >= CHANNEL_MIN_UM, f"pin channel of {min(channels):.3f} um is under {CHANNEL_MIN_UM} um")
+    report.check(max(channels) - min(channels) < 0.01, "pin channels differ in width")
+
+    boxes = [pair[side][2] for pair in pairs for side in (0, 1)]
+    top = max(box[3] for box in boxes)
+    report.check(core[3] - top < row_height, "macro band does not reach the north edge of the core")
+    report.check(all(abs(box[1] - boxes[0][1]) < 1e-6 for box in boxes) and boxes[0][1] >= core[1],
+                 "macros do not form one band at the north edge")
+    report.check(abs(boxes[0][1] / 0.048 - round(boxes[0][1] / 0.048)) < 1e-6,
+                 f"band bottom {boxes[0][1]:.3f} um is off the 0.048 um M4 pitch, so the pins miss the M4 tracks")
+    report.check(boxes[0][0] >= core[0] - 1e-6 and boxes[-1][2] <= core[2] + 1e-6, "the band leaves the core")
+    report.info(f"pin channel {min(channels):.3f} um, band {boxes[0][0]:.3f} to {boxes[-1][2]:.3f} um, "
+                f"bottom {boxes[0][1]:.3f} um")
+
+    # Supply: each macro's M4 bars run from BAR_INSET_UM inside either side
+    # edge, and an M5 strap joins them only where it lies wholly over them
+    for net in SUPPLY_NETS:
+        straps = [box for name, layer, box in floorplan["straps"] if name == net and layer == STRAP_LAYER]
+        if not straps:
+            raise InputError(f"the floorplan DEF has no {STRAP_LAYER} straps on {net}")
+        for name, box in ((pair[side][0], pair[side][2]) for pair in pairs for side in (0, 1)):
+            bar = (box[0] + BAR_INSET_UM, box[2] - BAR_INSET_UM)
+            over = [strap for strap in straps if strap[1] < box[3] and strap[3] > box[1]]
+            across = [strap for strap in over if strap[0] < bar[0] < strap[2] or strap[0] < bar[1] < strap[2]]
+            joined = [strap for strap in over if strap[0] >= bar[0] - 1e-6 and strap[2] <= bar[1] + 1e-6]
+            report.check(not across, f"{len(across)} {net} straps on {STRAP_LAYER} cross the end of {name}'s supply bars")
+            report.check(len(joined) >= MACRO_STRAPS_MIN,
+                         f"{name} has {len(joined)} {net} straps over its supply bars, fewer than {MACRO_STRAPS_MIN}")
+
+    # Keep-outs: no row and no cell within the halo of a macro
+    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3]) for box in boxes]
+    for row in placed["rows"]:
+        row_box = (row[0], row[1], row[0] + row[2], row[1] + row_height)
+        if any(overlaps(row_box, keepout) for keepout in keepouts):
+            report.faults.append(f"row at ({row[0]:.3f}, {row[1]:.3f}) lies in a macro keep-out")
+            break
+    intruders = 0
+    for name, component in placed["components"].items():
+        if masters[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        if any(overlaps(instance_box(component, masters), keepout) for keepout in keepouts):
+            intruders += 1
+    report.check(intruders == 0, f"{intruders} cells lie in macro keep-outs")
+    report.info(f"keep-outs {halo_x} um at the pin edges and {halo_y} um under the band, {intruders} cells inside")
+
+
 def check_channel_straps(floorplan, placed, masters, row_height, report):
     """Every row segment between two macros is crossed by a VDD and a VSS strap on M5.
 
@@ -709,8 +800,9 @@ def main():
     parser.add_argument("--pin-table", default=ROOT / "flow" / "pin_table.csv")
     parser.add_argument("--setup", default=ROOT / "flow" / "setup.tcl")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
-                        help="the outline held: release 1.0 to 1.3's, or the compact derivative's, whose "
-                             "settings file replaces setup.tcl's settings")
+                        help="the outline held: release 1.0 to 1.3's, the compact derivative's, or release "
+                             "1.1's with the wide-word derivative's band, whose settings file replaces setup.tcl's "
+                             "settings")
     arguments = parser.parse_args()
 
     global UTILIZATION, DIE_UM, CORE_UM, UTILIZATION_TOLERANCE
@@ -727,7 +819,8 @@ def main():
         lef_dir = pathlib.Path(flow_home) / "platforms" / "asap7" / "lef"
         # Every flavour's cell LEF, since a layout may hold LVT, SLVT and RVT cells
         masters = read_lef([lef_dir / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "SL", "R")]
-                           + [lef_dir / f"{TAG_MASTER}.lef", lef_dir / f"{BITMAP_MASTER}.lef"])
+                           + [lef_dir / f"{TAG_MASTER}.lef", lef_dir / f"{BITMAP_MASTER}.lef",
+                              lef_dir / f"{WIDE_MASTER}.lef"])
         row_height = masters["TAPCELL_ASAP7_75t_L"]["size"][1]
         settings = read_settings(arguments.setup, overlay)
         table = read_pin_table(arguments.pin_table)
@@ -737,7 +830,10 @@ def main():
         report = Report()
         check_settings(settings, report)
         die, core = check_outline(floorplan, placed, masters, settings, row_height, report)
-        check_macros(placed, masters, settings, core, row_height, report)
+        if arguments.outline == "wide":
+            check_wide_macros(floorplan, placed, masters, settings, core, row_height, report)
+        else:
+            check_macros(placed, masters, settings, core, row_height, report)
         check_channel_straps(floorplan, placed, masters, row_height, report)
         check_pins(placed, table, die, report)
         check_layers(placed, report)

@@ -85,6 +85,22 @@ step compact_bad       make floorplan-bad-compact -o build/cunene_fic_compact/2_
 step compact_early     signoff run signoff/cunene_fic_compact.toml --early build/cunene_fic_compact/3_place_detail.def \
                        --out build/signoff/ci_compact_early
 
+# The wide-word derivative: the bench, mutants and coverage on its RTL
+# through its own configuration, the unit runs of its tables with their bad
+# cases, the flow through placement with its spare groups, the floorplan
+# check of release 1.1's outline with its band, that check and the LEF pin
+# comparison against bad inputs, and its early sign-off
+step wide_function  bash -c "make wide-src && signoff run signoff/cunene_fic_wide.toml \
+                    --only lock,design,bench,mutants,coverage --out build/signoff/ci_wide"
+step wide_unit      make wide-unit NUM_THREADS="$THREADS"
+step wide_place     make wide-place NUM_THREADS="$THREADS"
+step wide_floorplan make floorplan-check-wide
+step wide_bad       make floorplan-bad-wide -o build/cunene_fic_wide/2_floorplan.def \
+                    -o build/cunene_fic_wide/3_place_detail.def
+step lef_pins_bad   make lef-pins-bad
+step wide_early     signoff run signoff/cunene_fic_wide.toml --early build/cunene_fic_wide/3_place_detail.def \
+                    --out build/signoff/ci_wide_early
+
 echo
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

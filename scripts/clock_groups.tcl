@@ -18,6 +18,7 @@ set sram_latency [setting SRAM_INTERNAL_LATENCY_PS 0]
 set sram_groups  [setting SRAM_GROUPS {fakeram_256x128 "tag banks" fakeram_256x64 "bitmap banks"}]
 set hold_pattern [setting HOLD_BUFFER_PATTERN hold*]
 set clock_name   [setting CLOCK_REPORT_CLOCK clk]
+check_sram_groups $sram_groups
 
 # Figures that each corner session must give for each group
 set group_keys {macros pins launch capture pin_early pin_late launch_early launch_late
@@ -58,8 +59,9 @@ if {[setting CLOCK_GROUPS_CORNER ""] ne ""} {
     # Registers are found from the timing graph with scan held off, so scan
     # paths and ports do not count. Other start and end points (ports, the
     # ring clock's registers, other macros) are counted apart.
-    foreach {master group} $sram_groups {
+    foreach {key group} $sram_groups {
         set macros  {}
+        set masters {}
         set pins    {}
         set launch  {}
         set capture {}
@@ -67,9 +69,11 @@ if {[setting CLOCK_GROUPS_CORNER ""] ne ""} {
         set pin_after_launch  {}
         set capture_after_pin {}
         foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getName] ne $master} continue
+            set master [$inst getMaster]
+            if {![$master isBlock] || [sram_group_key $sram_groups [$master getName] [$inst getName]] ne $key} continue
             set macro [get_cells [$inst getName]]
             lappend macros [$inst getName]
+            if {[$master getName] ni $masters} { lappend masters [$master getName] }
 
             set clock_pins [lmap pin [get_pins -of_objects $macro -filter "direction == input"] {
                 expr {[dict exists $arrivals [get_full_name $pin]] ? $pin : [continue]}
@@ -136,7 +140,8 @@ if {[setting CLOCK_GROUPS_CORNER ""] ne ""} {
             capture_after_pin [tcl::mathfunc::min {*}$capture_after_pin] \
             others            $others \
             hold_area         [dict get $held areas $group] \
-            hold_count        [dict get $held counts $group]]
+            hold_count        [dict get $held counts $group] \
+            masters           $masters]
         puts [format "Corner %s, %s: %d clock pins, %d launching and %d capturing registers, skew %.1f ps" \
             $corner $group [llength $pins] [dict size $launch] [dict size $capture] [expr {[lindex $all end] - [lindex $all 0]}]]
     }
@@ -186,15 +191,15 @@ dict for {corner result} $results {
     foreach key {total_area hold_count} {
         if {![dict exists $result $key]} { lappend failures "corner $corner gives no $key" }
     }
-    foreach {master group} $sram_groups {
+    foreach {key group} $sram_groups {
         if {![dict exists $result group $group]} {
-            lappend failures "corner $corner has no section for the $group ($master)"
+            lappend failures "corner $corner has no section for the $group ($key)"
             continue
         }
-        foreach key $group_keys {
-            if {![dict exists $result group $group $key] ||
-                ![string is double -strict [dict get $result group $group $key]]} {
-                lappend failures "corner $corner, $group: no figure $key"
+        foreach figure $group_keys {
+            if {![dict exists $result group $group $figure] ||
+                ![string is double -strict [dict get $result group $group $figure]]} {
+                lappend failures "corner $corner, $group: no figure $figure"
             }
         }
     }
@@ -223,12 +228,13 @@ lappend lines "figure marked (e) includes an SRAM clock pin or hold buffers size
 lappend lines "hold time, and is an estimate."
 
 set first [dict get $results [lindex $corners 0]]
-foreach {master group} $sram_groups {
+foreach {key group} $sram_groups {
     set figures [dict get $first group $group]
+    set macros  [expr {[is_instance_pattern $key] ? "[join [dict get $figures masters] {, }] ($key)" : $key}]
     lappend lines ""
     lappend lines [string repeat = 96]
     lappend lines [format "%s: %d %s, %d launching and %d capturing registers" [string totitle $group 0 0] \
-        [dict get $figures macros] $master [dict get $figures launch] [dict get $figures capture]]
+        [dict get $figures macros] $macros [dict get $figures launch] [dict get $figures capture]]
     lappend lines [string repeat = 96]
     lappend lines ""
     lappend lines "Insertion delay in ps, the latest rising arrival at each pin, earliest to latest over the group."
@@ -267,14 +273,14 @@ lappend lines "layout, so they are the same at every corner."
 lappend lines ""
 lappend lines [format "%-14s %8s %10s %10s" Group Cells "Area um2" "Share %"]
 lappend lines [format "%-14s %8s %10s %10s" [string repeat - 14] -------- ---------- ----------]
-foreach {master group} $sram_groups {
+foreach {key group} $sram_groups {
     set figures [dict get $first group $group]
     lappend lines [format "%-14s %8d %10.2f %8.2f e" $group [dict get $figures hold_count] \
         [dict get $figures hold_area] [expr {100.0 * [dict get $figures hold_area] / $total_area}]]
 }
 lappend lines [format "%-14s %8d" "all hold" [dict get $first hold_count]]
 
-set others [tcl::mathop::+ {*}[lmap {master group} $sram_groups {dict get $first group $group others}]]
+set others [tcl::mathop::+ {*}[lmap {key group} $sram_groups {dict get $first group $group others}]]
 lappend lines ""
 lappend lines "Start and end points of SRAM pin paths that are not main-domain registers (ports, the ring"
 lappend lines "domain, other macros), counted once for each macro: $others"

@@ -27,6 +27,7 @@ set max_hold_share [setting HOLD_MAX_SHARE_PCT 10]
 set sram_latency   [setting SRAM_INTERNAL_LATENCY_PS 0]
 set sram_groups    [setting SRAM_GROUPS {fakeram_256x128 "tag banks" fakeram_256x64 "bitmap banks"}]
 set hold_pattern   [setting HOLD_BUFFER_PATTERN hold*]
+check_sram_groups $sram_groups
 
 # ==============================================================================
 # One corner, in a session of its own
@@ -68,6 +69,7 @@ if {[setting CLOCK_REPORT_CORNER ""] ne ""} {
     set flops {}
     set banks {}
     set clocked {}
+    set group_pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set name    [get_full_name $pin]
         set cell    [get_cells -of_objects $pin]
@@ -76,6 +78,7 @@ if {[setting CLOCK_REPORT_CORNER ""] ne ""} {
         if {![string is double -strict $arrival]} { error "clock report: no clock arrival at $name" }
         if {[[[ord::get_db] findMaster $master] isBlock]} {
             dict set clocked [get_full_name $cell] 1
+            dict incr group_pins [sram_group_key $sram_groups $master [get_full_name $cell]]
             lappend banks [list $name [expr {$arrival + $sram_latency}] [get_property $pin slew_max] $master]
         } else {
             lappend flops [list $name $arrival]
@@ -89,6 +92,13 @@ if {[setting CLOCK_REPORT_CORNER ""] ne ""} {
         error "clock report: [dict size $clocked] of $macro_count macros have a clock pin on [get_name $clock]"
     }
     if {![llength $flops]} { error "clock report: no registers on [get_name $clock]" }
+
+    # A key that matches no clocked macro fails here, not with a hold area of zero
+    dict for {key group} $sram_groups {
+        if {![dict exists $group_pins $key]} {
+            error "clock report: no SRAM clock pin of the $group ($key) on [get_name $clock]"
+        }
+    }
 
     set flops [lsort -real -index 1 $flops]
     set banks [lsort -real -index 1 $banks]

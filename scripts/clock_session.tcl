@@ -79,6 +79,45 @@ proc is_macro {cell} {
     [[ord::get_db] findMaster [get_property $cell ref_name]] isBlock
 }
 
+# ------------------------------------------------------------------------------
+# SRAM groups
+# ------------------------------------------------------------------------------
+
+# SRAM_GROUPS is a list of keys and labels. A key that holds a '*' or a '.' is
+# a pattern of macro instance names, as string match takes it, and any other
+# key is a master name. The DEF escapes the brackets of an instance name, and
+# the escapes are removed before the match, so a bracket in a pattern must be
+# escaped as in \[0\].
+proc check_sram_groups {groups} {
+    if {![llength $groups] || [llength $groups] % 2} {
+        error "SRAM groups: '$groups' is not a list of keys and labels"
+    }
+    set keys   [lmap {key label} $groups {set key}]
+    set labels [lmap {key label} $groups {set label}]
+    foreach key $keys label $labels {
+        if {$key eq "" || $label eq ""} { error "SRAM groups: empty key or label in '$groups'" }
+        if {[llength [lsearch -all -exact $keys $key]] > 1 || [llength [lsearch -all -exact $labels $label]] > 1} {
+            error "SRAM groups: $key ($label) is given twice"
+        }
+    }
+}
+
+proc is_instance_pattern {key} {
+    regexp {[*.]} $key
+}
+
+# The key of the group that holds a macro, or an empty string. A macro that
+# two keys take is an error, because its figures would count twice.
+proc sram_group_key {groups master instance} {
+    set instance [string map {\\ {}} $instance]
+    set found {}
+    foreach key [dict keys $groups] {
+        if {[is_instance_pattern $key] ? [string match $key $instance] : $key eq $master} { lappend found $key }
+    }
+    if {[llength $found] > 1} { error "SRAM groups: $instance ($master) falls in [join $found { and }]" }
+    return [lindex $found 0]
+}
+
 # Hold buffers are the cells named by the pattern. Each is given to the macro
 # group whose input it reaches through buffers alone, or else to "other".
 # Returns the area and count of each group, the count of all and the total
@@ -111,7 +150,10 @@ proc hold_buffer_areas {groups pattern} {
                     if {![$load isInputSignal]} continue
                     set next [$load getInst]
                     set name [[$next getMaster] getName]
-                    if {[dict exists $groups $name]} { set group [dict get $groups $name]; break }
+                    if {[[$next getMaster] isBlock]} {
+                        set key [sram_group_key $groups $name [$next getName]]
+                        if {$key ne ""} { set group [dict get $groups $key]; break }
+                    }
                     if {![dict exists $buffers $name]} {
                         set cell [lindex [get_lib_cells -quiet */$name] 0]
                         dict set buffers $name [expr {$cell ne "" && [get_property $cell is_buffer]}]

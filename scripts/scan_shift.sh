@@ -221,11 +221,14 @@ trace_status=$?
 # Macro models
 # ------------------------------------------------------------------------------
 
+# A derivative with other macros names the folder of their models in
+# SCAN_SHIFT_MODELS
+model_dir=${SCAN_SHIFT_MODELS:-$root/rtl/models}
 macro_models=()
 while read -r macro; do
     [ -n "$macro" ] || continue
-    [ -f "$root/rtl/models/$macro.sv" ] || fail "no model for $macro in rtl/models"
-    macro_models+=("$root/rtl/models/$macro.sv")
+    [ -f "$model_dir/$macro.sv" ] || fail "no model for $macro in $model_dir"
+    macro_models+=("$model_dir/$macro.sv")
 done < "$work/macros.txt"
 
 # ------------------------------------------------------------------------------

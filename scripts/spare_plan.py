@@ -181,6 +181,9 @@ def main():
                         help="plan on a trial global placement, before the real one: free sites are the rows' "
                              "sites less the taps, and each group's cells get legal sites")
     parser.add_argument("--span", type=float, default=3.0, help="row length of one group, in um (--early)")
+    parser.add_argument("--outside-macros", action="store_true",
+                        help="count each logic cell that a trial placement leaves inside a macro at the nearest "
+                             "place outside the macros (--early)")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -188,6 +191,24 @@ def main():
     macros = [(x, y, x + w, y + h) for name, master, x, y, w, h in cells if master.startswith("fakeram")]
     logic = [cell for cell in cells if not cell[1].startswith("fakeram") and not PHYSICAL.match(cell[1])]
     points = np.array([(x + w / 2, y + h / 2) for name, master, x, y, w, h in logic])
+
+    # A trial placement is not legal, and where macros stand back to back it
+    # leaves cells deep inside them. Each such cell counts at the nearest
+    # place outside every macro, below it or beside it, as legalization
+    # would put it.
+    if args.outside_macros:
+        def outside(x, y):
+            return not any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in macros)
+
+        for index, (x, y) in enumerate(points):
+            for x0, y0, x1, y1 in macros:
+                if x0 < x < x1 and y0 < y < y1:
+                    candidates = [(x, y0 - 1.0), (x0 - 1.0, y), (x1 + 1.0, y)]
+                    candidates = [place for place in candidates if outside(*place)]
+                    if not candidates:
+                        fail(f"no place outside the macros for the cell at ({x:.1f}, {y:.1f})")
+                    points[index] = min(candidates, key=lambda place: math.dist(place, (x, y)))
+                    break
 
     # Free row length in bins of 2.5 um: runs of abutting fillers at least
     # as wide as the widest logic spare, since a gap of a few sites takes none
@@ -239,6 +260,8 @@ def main():
                     best = (distance, (i) * bin_size, (j) * bin_size)
         return None if best is None else best[1:]
     control = np.array([(x + w / 2, y + h / 2) for name, master, x, y, w, h in logic if CONTROL.match(name)])
+    if args.outside_macros:
+        control = points[[bool(CONTROL.match(cell[0])) for cell in logic]]
 
     def in_macro(x, y, margin=1.0):
         return any(x0 - margin < x < x1 + margin and y0 - margin < y < y1 + margin for x0, y0, x1, y1 in macros)

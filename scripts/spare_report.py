@@ -47,7 +47,8 @@ MACRO = re.compile(r"^fakeram")
 CONTROL_PREFIXES = ("u_ring_node.", "u_ring_cdc.", "u_cfg.", "u_verdict_tracker.")
 
 CELL_LEF = "platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"
-MACRO_LEFS = ("platforms/asap7/lef/fakeram_256x128.lef", "platforms/asap7/lef/fakeram_256x64.lef")
+MACRO_LEFS = ("platforms/asap7/lef/fakeram_256x128.lef", "platforms/asap7/lef/fakeram_256x64.lef",
+              "platforms/asap7/lef/fakeram7_256x256.lef")
 ROTATED = {"E", "W", "FE", "FW"}
 ORIENTS = {"N", "S", "FN", "FS"} | ROTATED
 

@@ -16,22 +16,41 @@ if {![file readable $sdc]} { error "SRAM latency: no constraints ($sdc)" }
 set sram_groups [setting SRAM_GROUPS {fakeram_256x128 "tag banks" fakeram_256x64 "bitmap banks"}]
 set clock_name  [setting CLOCK_REPORT_CLOCK clk]
 set max_skew    [setting CLOCK_MAX_SKEW_PS 80]
+check_sram_groups $sram_groups
 
 # The latency is searched in whole steps up to the ceiling. It is derated by
 # 10% early and late, as the constraints derate the macros' own delays, since
 # it would come from the same typical-only view.
-# SRAM_LATENCY_FLOOR lists a least tolerance for each macro type, such as
-# {fakeram_256x128 14 fakeram_256x64 10}. With it the search is a check, and
-# it fails when a type alone tolerates less at any corner. Without it the
-# search is a record.
+# SRAM_LATENCY_FLOOR lists a least tolerance for each key of SRAM_GROUPS, such
+# as {fakeram_256x128 14 fakeram_256x64 10} or {u_tag_table.* 14 u_branch.* 10}.
+# With it the search is a check, and it fails when a group alone tolerates
+# less at any corner. Without it the search is a record.
 set floors   [setting SRAM_LATENCY_FLOOR {}]
 set step     [setting SRAM_LATENCY_STEP_PS 1]
 set ceiling  [setting SRAM_LATENCY_MAX_PS 400]
 set derate   [setting SRAM_LATENCY_DERATE 0.10]
 
-# Each macro type alone, then both with one latency
-set cases [concat {*}[lmap {master group} $sram_groups {list $group [list $master]}] \
-                  [list "both types" [dict keys $sram_groups]]]
+# Masters are reported as types, and instance patterns as groups
+set by_instance 0
+foreach key [dict keys $sram_groups] {
+    if {[is_instance_pattern $key]} { set by_instance 1 }
+}
+set kind        [expr {$by_instance ? "group" : "type"}]
+set all_case    [expr {$by_instance ? "all groups" : "both types"}]
+if {$all_case in [dict values $sram_groups]} { error "SRAM latency: '$all_case' is the label of the common case" }
+
+# A floor must name a group, so that a misspelt key is not taken as met
+if {[llength $floors] % 2} { error "SRAM latency: SRAM_LATENCY_FLOOR '$floors' is not a list of keys and floors" }
+foreach {key floor} $floors {
+    if {![dict exists $sram_groups $key]} {
+        error "SRAM latency: the floor key $key is no key of SRAM_GROUPS ([join [dict keys $sram_groups] {, }])"
+    }
+    if {![string is double -strict $floor]} { error "SRAM latency: the floor of $key is '$floor', not a number in ps" }
+}
+
+# Each group alone, then all with one latency
+set cases [concat {*}[lmap {key group} $sram_groups {list $group [list $key]}] \
+                  [list $all_case [dict keys $sram_groups]]]
 set case_keys {latency capped setup hold skew limits}
 
 # ==============================================================================
@@ -65,15 +84,24 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
     # The parasitics follow them, because the loads that the constraints set
     # are only timed right once the parasitics are read after them.
     unset_timing_derate
+    # A macro in no group stays a sink, under its master's name, with no
+    # latency added.
     set clock   [get_clocks $clock_name]
     set flops   {}
     set banks   {}
+    set ungrouped 0
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell    [get_cells -of_objects $pin]
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} { error "SRAM latency: no clock arrival at [get_full_name $pin]" }
         if {[is_macro $cell]} {
-            dict lappend banks [get_property $cell ref_name] [list [get_full_name $pin] $arrival $pin]
+            set master [get_property $cell ref_name]
+            set key    [sram_group_key $sram_groups $master [get_full_name $cell]]
+            if {$key eq ""} {
+                set key $master
+                incr ungrouped
+            }
+            dict lappend banks $key [list [get_full_name $pin] $arrival $pin]
         } else {
             lappend flops [list [get_full_name $pin] $arrival]
         }
@@ -89,7 +117,7 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
     # the delay of that wire, after the last point that the pin shares with
     # any register, so the reconvergence credit stays as it is.
     set arcs {}
-    dict for {master pins} $banks {
+    dict for {bank_key pins} $banks {
         foreach item $pins {
             set pin  [lindex $item 2]
             set net  [get_nets -of_objects $pin]
@@ -104,7 +132,7 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
             foreach key {delay_max_rise delay_max_fall delay_min_rise delay_min_fall} {
                 dict set wire $key [get_property $edge $key]
             }
-            dict lappend arcs $master [list [lindex $drivers 0] $pin $wire]
+            dict lappend arcs $bank_key [list [lindex $drivers 0] $pin $wire]
             set_timing_derate -early -net_delay [expr {1.0 - $derate}] $net
             set_timing_derate -late  -net_delay [expr {1.0 + $derate}] $net
         }
@@ -122,13 +150,13 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
 
     # Figures of the block with the latency added at the chosen pins: setup
     # and hold slack, and the skew over all sinks with the sinks that bound it
-    proc measure {masters latency checks} {
+    proc measure {keys latency checks} {
         global arcs banks flops
         set figures {}
         if {"skew" in $checks} {
             set sinks $flops
-            dict for {master pins} $banks {
-                set extra [expr {$master in $masters ? $latency : 0}]
+            dict for {key pins} $banks {
+                set extra [expr {$key in $keys ? $latency : 0}]
                 foreach item $pins { lappend sinks [list [lindex $item 0] [expr {[lindex $item 1] + $extra}]] }
             }
             set sinks [lsort -real -index 1 $sinks]
@@ -136,13 +164,13 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
             dict set figures skew_path "[lindex $sinks end 0] against [lindex $sinks 0 0]"
         }
         if {"setup" in $checks || "hold" in $checks} {
-            foreach master $masters { set_latency [dict get $arcs $master] $latency }
+            foreach key $keys { set_latency [dict get $arcs $key] $latency }
             foreach {check min_max} {setup max hold min} {
                 if {$check ni $checks} continue
                 dict set figures $check [worst_slack -$min_max]
                 if {[dict get $figures $check] < 0} { dict set figures ${check}_path [path_name $min_max] }
             }
-            foreach master $masters { set_latency [dict get $arcs $master] 0 }
+            foreach key $keys { set_latency [dict get $arcs $key] 0 }
         }
         return $figures
     }
@@ -162,15 +190,15 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
     # Baseline
     set checks   {setup hold skew}
     set baseline [measure {} 0 $checks]
-    set result   [dict create corner $corner baseline $baseline]
+    set result   [dict create corner $corner baseline $baseline ungrouped $ungrouped]
     puts [format "Corner %s baseline: setup %.1f ps, hold %.1f ps, skew %.1f ps" $corner \
         [dict get $baseline setup] [dict get $baseline hold] [dict get $baseline skew]]
 
     # A case whose macros have no clock pin on the main clock gives no
     # section, and the summary fails on it.
-    foreach {case masters} $cases {
+    foreach {case keys} $cases {
         if {![met $baseline]} break
-        set missing [lmap master $masters {expr {[dict exists $arcs $master] ? [continue] : $master}}]
+        set missing [lmap key $keys {expr {[dict exists $arcs $key] ? [continue] : $key}}]
         if {[llength $missing]} {
             puts "Corner $corner, $case: no clock pin of [join $missing {, }] on $clock_name"
             continue
@@ -184,21 +212,21 @@ if {[setting SRAM_LATENCY_CORNER ""] ne ""} {
         foreach check $checks {
             set low  0
             set high $ceiling
-            set over [measure $masters $high $check]
+            set over [measure $keys $high $check]
             if {[met $over]} {
                 dict set limits $check [dict create latency $high capped 1 value [dict get $over $check] path ""]
                 continue
             }
             while {$high - $low > $step} {
                 set middle [expr {$step * round(($low + $high) / 2.0 / $step)}]
-                set figures [measure $masters $middle $check]
+                set figures [measure $keys $middle $check]
                 if {[met $figures]} { set low $middle } else { set high $middle; set over $figures }
             }
             dict set limits $check [dict create latency $low capped 0 value [dict get $over $check] \
                 path [dict get $over ${check}_path]]
         }
         set latency [tcl::mathfunc::min {*}[lmap check $checks {dict get $limits $check latency}]]
-        set figures [measure $masters $latency $checks]
+        set figures [measure $keys $latency $checks]
         if {![met $figures]} { error "SRAM latency: $case misses at $latency ps, the least of its checks' limits" }
         dict set result case $case [dict create latency $latency \
             capped [expr {$latency >= $ceiling}] setup [dict get $figures setup] \
@@ -261,13 +289,13 @@ dict for {corner result} $results {
         lappend failures [format "corner %s misses at 0 ps (setup %.1f, hold %.1f, skew %.1f ps)" $corner \
             [dict get $baseline setup] [dict get $baseline hold] [dict get $baseline skew]]
     }
-    foreach {case masters} $cases {
+    foreach {case keys} $cases {
         if {![dict exists $result case $case]} {
             lappend failures "corner $corner has no section for $case"
             continue
         }
-        foreach key $case_keys {
-            if {![dict exists $result case $case $key]} { lappend failures "corner $corner, $case: no $key" }
+        foreach figure $case_keys {
+            if {![dict exists $result case $case $figure]} { lappend failures "corner $corner, $case: no $figure" }
         }
         foreach check {setup hold skew} {
             if {![dict exists $result case $case limits $check latency]} {
@@ -300,6 +328,10 @@ if {[setting SRAM_LATENCY_SPEF_DIR ""] ne ""} {
 }
 lappend lines [format "%-14s %s ps, latency derated by %g%% early and late" Search "0 to $ceiling in $step" [expr {100 * $derate}]]
 lappend lines [format "%-14s setup and hold met, skew within %s ps over main-domain flops and SRAM clock pins" Limits $max_skew]
+set ungrouped [dict get $results [lindex $corners 0] ungrouped]
+if {$ungrouped} {
+    lappend lines [format "%-14s %d SRAM clock pins in no group, with no latency added" Ungrouped $ungrouped]
+}
 lappend lines ""
 lappend lines [format "%-7s %-14s %10s %10s %10s %10s" Corner Case "Latency ps" "Setup ps" "Hold ps" "Skew ps"]
 lappend lines [format "%-7s %-14s %10s %10s %10s %10s" ------ [string repeat - 14] ---------- ---------- ---------- ----------]
@@ -307,7 +339,7 @@ foreach corner $corners {
     set baseline [dict get $results $corner baseline]
     lappend lines [format "%-7s %-14s %10s %10.1f %10.1f %10.1f" $corner none 0 \
         [dict get $baseline setup] [dict get $baseline hold] [dict get $baseline skew]]
-    foreach {case masters} $cases {
+    foreach {case keys} $cases {
         set figures [dict get $results $corner case $case]
         set latency [dict get $figures latency]
         if {[dict get $figures capped]} { set latency ">= $latency" }
@@ -320,8 +352,8 @@ lappend lines ""
 lappend lines "Limit of each check alone, in ps, at each corner. A check that still holds at the ceiling"
 lappend lines "is marked +. The path is the one that fails one step past the limit."
 lappend lines ""
-foreach {case masters} $cases {
-    lappend lines "$case ([join $masters {, }])"
+foreach {case keys} $cases {
+    lappend lines "$case ([join $keys {, }])"
     foreach corner $corners {
         dict for {check limit} [dict get $results $corner case $case limits] {
             lappend lines [format "  %-3s %-6s %5s%-1s  %s" $corner $check [dict get $limit latency] \
@@ -333,7 +365,7 @@ foreach {case masters} $cases {
 lappend lines ""
 lappend lines "Tolerance of each case, the least over the corners and checks."
 lappend lines ""
-foreach {case masters} $cases {
+foreach {case keys} $cases {
     set least {}
     foreach corner $corners {
         dict for {check limit} [dict get $results $corner case $case limits] {
@@ -347,14 +379,14 @@ foreach {case masters} $cases {
         [expr {$capped ? "no check fails by $ceiling ps" : "$check at $corner"}]]
 }
 
-# Floors of the types alone, at every corner
+# Floors of the groups alone, at every corner
 set floor_faults {}
 if {[dict size $floors]} {
     lappend lines ""
-    lappend lines "Floor of each type alone, at every corner."
+    lappend lines "Floor of each $kind alone, at every corner."
     lappend lines ""
-    dict for {master floor} $floors {
-        set group [dict get $sram_groups $master]
+    dict for {key floor} $floors {
+        set group [dict get $sram_groups $key]
         set least {}
         foreach corner $corners {
             set latency [dict get $results $corner case $group latency]

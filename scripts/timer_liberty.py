@@ -11,7 +11,7 @@ import sys
 LIBRARY_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
-MACROS = ("fakeram_256x128.lib", "fakeram_256x64.lib")
+MACROS = ("fakeram_256x128.lib", "fakeram_256x64.lib", "fakeram7_256x256.lib")
 
 # The kit's clock gates carry a falling-only CLK to GCLK arc under this
 # condition. With SE or ENA held at 1, OpenSTA takes the condition as met and

@@ -90,16 +90,50 @@ def release_pitch(text):
     return "".join(out)
 
 
+# The VDD strap nearest the west end of u_tag_table.g_bank[1]'s supply bars
+# moved onto that end, where the wide-word derivative's band was first
+# placed with the widest channels: the strap then joins no bar there.
+MACRO = re.compile(r"^\s*- u_tag_table\.g_bank\\\[1\\\]\.u_sram\.u_macro \S+ \+ FIXED \( (-?\d+) (-?\d+) \) N ;", re.M)
+
+
+def strap_on_bar_end(text):
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    macro = MACRO.search(text)
+    if not macro:
+        sys.exit("floorplan_bad: no u_tag_table.g_bank[1] macro placed N in the DEF")
+    bar_start = int(macro.group(1)) + round(0.048 * units)
+    lines = text.splitlines(keepends=True)
+    net = None
+    best = None
+    for index, line in enumerate(lines):
+        start = re.match(r"\s*- (VDD|VSS) ", line)
+        if start:
+            net = start.group(1)
+        match = STRAP.match(line)
+        if match and net == "VDD":
+            distance = abs(int(match.group(2)) - bar_start)
+            if best is None or distance < best[0]:
+                best = (distance, index)
+    if best is None:
+        sys.exit("floorplan_bad: the DEF has no VDD straps on M5")
+    lines[best[1]] = STRAP.sub(lambda m: f"{m.group(1)}{bar_start}{m.group(3)}{bar_start}{m.group(5)}", lines[best[1]],
+                               count=1)
+    return "".join(lines)
+
+
 CASES = {
     "pin_moved": (move_pin, False, f"FAIL: pin {PORT} is on the W edge, not S"),
     "outline_grown": (grow_outline, True, "is not the held outline"),
     "straps_release_pitch": (release_pitch, True, "FAIL: row at (18.846, "),
+    "strap_on_bar_end": (strap_on_bar_end, True,
+                         "FAIL: 1 VDD straps on M5 cross the end of u_tag_table.g_bank\\[1\\].u_sram.u_macro's supply bars"),
 }
 
 # The strap case is one of the compact outline, where channel rows are 3.76
 # um long; the release outline's 8.27 um rows are crossed at either pitch.
 OUTLINE_CASES = {"release": ["pin_moved", "outline_grown"],
-                 "compact": ["pin_moved", "outline_grown", "straps_release_pitch"]}
+                 "compact": ["pin_moved", "outline_grown", "straps_release_pitch"],
+                 "wide": ["pin_moved", "outline_grown", "strap_on_bar_end"]}
 
 
 def run_case(name, floorplan, placed, out_dir, outline):

@@ -102,3 +102,20 @@ cunene_fic_strict,setup_slack_ns,0.124857
 cunene_fic_strict,synth_cells,40338
 cunene_fic_strict,timed_endpoints,26408
 cunene_fic_strict,wire_length_um,417842
+cunene_fic_wide,bench_branch_cycles_per_check,1
+cunene_fic_wide,bench_branch_latency,4
+cunene_fic_wide,bench_fill_cycles_per_line,4
+cunene_fic_wide,bench_fill_latency,11
+cunene_fic_wide,cell_area_um2,6617.35
+cunene_fic_wide,core_area_um2,43099.9
+cunene_fic_wide,die_area_um2,44026.2
+cunene_fic_wide,excepted_endpoints,908
+cunene_fic_wide,exceptions,14
+cunene_fic_wide,hold_slack_ns,0.009422
+cunene_fic_wide,max_delays_ns,8.667
+cunene_fic_wide,period_ns,0.889
+cunene_fic_wide,power_mw,80.6782
+cunene_fic_wide,setup_slack_ns,0.086723
+cunene_fic_wide,synth_cells,40959
+cunene_fic_wide,timed_endpoints,25844
+cunene_fic_wide,wire_length_um,408934

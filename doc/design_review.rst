@@ -736,3 +736,138 @@ clock nets known, left 1,283 markers on release 1.0's band alone and
 215,420 on the whole compact block, both of which route clean with the
 views; the band route therefore reads the route stage's views and
 constraints, and release 1.0's band alone then routed clean too.
+
+10 The Wide-Word Derivative, Release 1.5
+========================================
+
+Cases D1 to D4 were found when the design of the wide-word derivative was
+reviewed against the released RTL of the tag table, the branch checker and
+the crossing, Cunene-FIC Interface and Specification, the strict-window
+change, the locked bench, the sign-off configurations of the 1.333 GHz
+grade and the compact derivative, and the kit's views of the macros. The
+design was corrected with their fixes, which Cunene-FIC Specification,
+section 16, states. The cases and what covers them are given
+in the table below. The rows name the bench runs by their ``+test=``
+argument, the project's checks, and the derivative's floorplan and sign-off
+record (Run 027).
+
+====  ========  ==================================  ==================================  ==============================
+Case  Severity  Failing case                        Fix, or reason for none             Covered by
+====  ========  ==================================  ==================================  ==============================
+D1    high      Release 1.1's strict change sets    The macro select of each table is   ``test=strict`` of the locked
+                ``stage2_in_window`` to             one-hot, registered from a valid    bench, which sends exactly
+                ``stage1_in_window | strict`` and   lookup (inside the window for the   this pair, on the derivative's
+                relies on a zero read word without  bitmap) and zero otherwise, so the  RTL, and the four-state check
+                a lookup, which holds because its   read word is zero without a         and the mutants on the
+                bank select is one-hot from a       lookup. The specification states    derivative's RTL
+                valid lookup inside the window and  that the strict abort rests on
+                masks every bank's data. A          this zero word (section 16.5).
+                256-to-1 select that takes the
+                macro from slot bit 16 and the bit
+                from slot bits 7:0 alone reads the
+                ``rd_out`` of a macro whose gate
+                stayed closed, which still holds
+                the last lookup's word. A legal
+                target at slot s followed by the
+                same slot bits with one base bit
+                flipped then passes with no alarm,
+                and a macro not yet read after the
+                clear gives an unknown verdict.
+
+D2    medium    Keeping only the pin order and the  As for the 1.333 GHz grade, the     the frozen items ``outline``,
+                die area goal, as the compact       sign-off's frozen check keeps the   ``pins`` and ``pin_order`` of
+                derivative does because its pins    outline, the pins and the pin       the derivative's sign-off, and
+                move, lets a pin table one 0.48 um  order against release 1.1's final   the hand-off check of its LEF
+                step off, or another aspect at the  layout, and the hand-off check      pin blocks (Run 027)
+                same area, pass. The block would    compares the derivative's LEF pin
+                then no longer drop into release    blocks with release 1.1's.
+                1.1's place.
+
+D3    medium    The SRAM latency search, its        The derivative groups its macros    the SRAM latency search with
+                floors (``fakeram_256x128 14        by instance (``u_tag_table`` and    both floors by instance, the
+                fakeram_256x64 10``) and the clock  ``u_branch``) in the search, its    clock report by macro group,
+                report's macro groups select        floors and the clock report, and    and the sign-off's grid and
+                macros by master. With six          names its own master in the grid's  timing items (Run 027)
+                ``fakeram7_256x256`` they find no   macro cells and the derate.
+                clock pin, or, set to the one
+                master, judge tag and bitmap
+                latency together against one
+                floor. The grid's macro cells and
+                the 10% SRAM derate of the common
+                constraints also name the old
+                masters and would match nothing.
+
+D4    medium    The first pin figures of the        The specification gives the long    the floorplan check's macro
+                derivative put 525 pins on a short  edge, 523 signal pins and 1,046     section and the sign-off's
+                edge of the macro. The LEF puts     facing each channel, the order of   grid item (Run 027)
+                the 523 signal pins on the 84 um    the pins with the control pins at
+                west edge (x = 0 to 0.024 um, y =   the north end, and the M5 straps
+                0.048 to 83.736 um), with VDD and   over each macro as its supply
+                VSS as M4 bars across the width. A  connection (sections 16.2 and
+                band script written for a short     16.6).
+                edge would turn the macros and
+                need 504 um of width.
+====  ========  ==================================  ==================================  ==============================
+
+These points were checked in the same review and found sound: the mapping of
+lines, slots and ring word indices onto the macros, the macro size and
+area, channels of about 21 um (20.976 um on the M4 and M5 pitch),
+utilization near 54%, and the read-modify-write against a lookup, a second
+write, a write held during the clear, the first write after the clear, a
+main or ring reset during a write, and scan shift. So were the 256-to-1
+select and the merge within the SRAM-to-register budget, hold at the macro
+inputs and skew with six SRAM clock pins, the macro power of 12.0 mW as a
+pessimistic estimate (a straight line through the two older macros' figures
+gives about 9 mW), and the locked bench's ability to judge the merge, since
+its integrity test loads neighbouring tag and bitmap words and checks every
+loaded line and slot. The time of the release run was not judged.
+
+The derivative was built, judged and signed off in Run 027, in the working
+tree. Its status by case is given in the table below; the release run from
+a clean checkout has not been made.
+
+====  ==========================================================================
+Case  Status
+====  ==========================================================================
+D1    passed (Run 027): ``test=strict`` and every other run of the locked bench
+      pass on the derivative's RTL, in the simulator and in Verilator, the
+      four-state check passed, and the unit bench's ``branch_d1`` run sends
+      the pair right after a lookup, after idle cycles and before any lookup
+D2    passed (Run 027): frozen ``outline``, ``pins`` and ``pin_order`` 0
+      changes each against release 1.1's final layout; the abstract's 268 pin
+      blocks equal release 1.1's in its order, and the comparison fails on a
+      moved pin and a swapped order (``make lef-pins-bad``)
+D3    passed (Run 027): tag macros 17 ps and bitmap macros 17 ps tolerated at
+      FF, against floors of 14 and 10 ps by instance; the clock report's
+      groups by instance; the sign-off's grid (7 of 7) and slack (36 of 36)
+      items; ``tests/cases/sram_groups_bad.py`` 6 of 6 cases
+D4    passed (Run 027): the floorplan check's macro section passed, and fails on
+      a strap across the end of a macro's supply bars (``make
+      floorplan-bad-wide``); the sign-off's grid item 7 of 7
+D5    listed: mutant 27 of the derivative's draw survives (Run 027, section 5)
+D6    listed: mutant 110 survives the locked bench and fails the unit bench
+====  ==========================================================================
+
+Two mutants survived the derivative's draw that no run of the locked bench
+can catch, and the bench is held, so they are listed as cases of their own.
+D5 (low) is ``~ext_product`` stuck at 1 in the hash lane's ``term_valid``
+(release 1.1's module, unchanged): the shared lane takes an external product
+only while the key powers are expanded, before any line is hashed, and each
+line's first term restarts the accumulator, so no port shows it; the locked
+bench passes the same mutant on release 1.1's sources too. D6 (low) is the
+enable of ``rmw_select`` and ``rmw_quarter`` stuck at 1 in the branch
+checker: the read-modify-write keeps the ring word index for its four
+cycles, and the command index holds for a ring frame, so no port shows it;
+the unit bench, whose index changes every cycle, fails on it. The design was
+not changed for either.
+
+Four weaknesses were found in the project's checks while the derivative was
+built, and none was changed. The hand-off constraint check reads the timer's
+warnings only after its marker, so a timer that black-boxes a macro whose
+Liberty it lacks only warns there; the derivative's timer views do hold the
+macro's view. The channel report takes an empty congestion or marker file as
+no overflow and no markers. The unit bench does not drive ``scan_en`` high,
+change ``strict`` or ``window_base`` while checks are in flight, or send a
+tag and a bitmap write in one cycle. The spare plan's count of cells that a
+trial placement leaves inside the macros moves each to the nearest place
+outside them, which the legalizer need not choose.

@@ -825,3 +825,60 @@ places. The clock report by macro group and the SRAM clock latency
 tolerance of the derivative are in ``clock/`` of its views: the tag banks
 tolerate 27 ps and the bitmap banks 28 ps at FF, both bound by hold into
 the SRAM inputs, above the floors of 14 and 10 ps (Run 025).
+
+13 Wide-Word Derivative
+=======================
+
+The wide-word derivative of release 1.5 (``cunene_fic_wide``) is release
+1.1's function, ports and cycle behaviour with six ``fakeram7_256x256``
+macros in place of sixteen, for a chip whose memory set offers the 256 x 256
+macro (Cunene-FIC Specification, section 16). It is a new layout on release
+1.1's outline, pins, pin order and grid, so it takes release 1.1's place on
+the chip floorplan, and the chip grid lands on the same M9 straps
+(section 9). A chip takes either release 1.1 (or its spare base) or the
+derivative, and reads the views of the one it takes. What the chip sees
+change is given in the table below.
+
+==============================  ==============================  ==============================
+Item                            Release 1.1                     Wide-word derivative
+==============================  ==============================  ==============================
+SRAM masters                    ``fakeram_256x128``,            ``fakeram7_256x256``
+                                ``fakeram_256x64``
+Tag table macros                8 in ``u_tag_table``            4 in ``u_tag_table``
+Bitmap macros                   8 in ``u_branch``               2 in ``u_branch``
+Macro power at full access      5.0 and 3.0 mW a macro, 64 mW   12.0 mW a macro, 72 mW in all
+                                in all (estimate)               (estimate)
+Spare groups                    none (spare base: 38)           placed from the start
+Scan chains                     section 8                       stitched at the derivative's
+                                                                own placement
+==============================  ==============================  ==============================
+
+The chip's memory test must list the six ``fakeram7_256x256``, four in the
+tag table and two in the bitmap, each of 256 rows of 256 bits, in place of
+release 1.1's sixteen macros. A ring table write is a read-modify-write of
+one row (Cunene-FIC Interface, section 15), and what the ring and the
+verdicts show is release 1.1's.
+
+The macro power is an estimate scaled by word width from release 1.1's
+figures. At 256 bits the tag macro's 5 mW gives 10 mW and the bitmap
+macro's 3 mW gives 12 mW. The larger is taken for all six, 72 mW in all
+against 64 mW. A straight line through the two older
+figures gives about 9 mW a macro, so the estimate is pessimistic. The
+sign-off's IR check takes 12.0 mW for every macro, and the drop that it
+reports for the derivative rests on this estimate: 1.62% on VDD (11.3 mV)
+and 1.64% on VSS (11.5 mV), both at the bitmap macros, against 1.51% and
+1.74% for release 1.1 (Run 027). The block draws 80.7 mW at TT in the
+workload, 74.6 mW of it in the macros.
+
+The die (264.708 x 166.320 um), the pins, their places and their order
+(section 3), the M9 supply straps (section 9), the keep-outs (section 10)
+and the port budgets are release 1.1's. The sign-off holds the outline, the
+pins and the pin order against release 1.1's final layout, and the hand-off
+check compares the derivative's LEF pin blocks with release 1.1's. The
+clock report by macro group and the SRAM latency tolerance (sections 4.3 and
+4.4) tell the tag and bitmap macros apart by instance, since one master
+serves both tables, and the tolerance has floors of 14 ps (tag) and 10 ps
+(bitmap) at SS and FF. The derivative tolerates 17 ps on both groups,
+bound by hold at FF (Run 027). The derivative's chains are stitched at its own
+placement, so a chip that takes it uses the derivative's chain table, not
+release 1.1's.

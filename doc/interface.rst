@@ -27,7 +27,9 @@ the registers, so that the block can be verified from it alone.
 This document describes release 1.1, which adds strict mode. Release 1.0
 had no strict mode, and its differences are listed in section 12. The metal
 revision of release 1.3 adds the identity read of section 6.4, and section
-14 lists its differences.
+14 lists its differences. The wide-word derivative of release 1.5 holds the
+tables in other memories and changes nothing at the ports or in the
+registers (section 15).
 
 2 Ports
 =======
@@ -604,3 +606,45 @@ Group 6 write, every group 7       dropped, protocol      the same
 frame                              alarm
 =================================  =====================  ======================
 
+15 Release 1.5: the Wide-Word Derivative
+========================================
+
+Release 1.5 is the wide-word derivative of release 1.1
+(``cunene_fic_wide``, Cunene-FIC Specification, section 16), which holds
+the tag table and the bitmap in six 256 x 256 macros in place of sixteen.
+What is seen at the ports and in the ring registers is unchanged from
+release 1.1 as this document gives it, in both strict settings. The ports,
+pins and their order, the frames, groups and word indices, the registers,
+the resets, the table clear of 256 cycles and the figures of section 9 are
+release 1.1's. A ring write still replaces the whole 128-bit tag word or
+64-bit bitmap word that its index names.
+
+The memories of both releases are given in the table below (section 10 for
+release 1.1).
+
+====================  ==============================  ==================================
+Item                  Release 1.1                     Release 1.5
+====================  ==============================  ==================================
+Tag table             eight 256 x 128 macros          four 256 x 256 macros
+Bitmap                eight 256 x 64 macros           two 256 x 256 macros
+Tag word w            bank w[10:8], row w[7:0], the   macro w[10:9], row w[8:1], half
+                      whole row                       w[0]
+Bitmap word w         bank w[10:8], row w[7:0], the   macro w[10], row w[9:2], quarter
+                      whole row                       w[1:0]
+Line index i          bank i[11:9], row i[8:1], half  macro i[11:10], row i[9:2],
+                      i[0]                            quarter i[1:0]
+Slot s                bank s[16:14], row s[13:6],     macro s[16], row s[15:8], bit
+                      bit s[5:0]                      s[7:0]
+Ring table write      one macro write                 read-modify-write of the row, 4
+                                                      cycles
+====================  ==============================  ==================================
+
+The macro has no write mask, so a ring table write reads its row, merges the
+ring word into its half or quarter and writes the row back, in 4 ``clk``
+cycles. The rest of the row is kept. Table writes reach the main domain at
+least one ring frame apart and only before the enable request is accepted,
+while fills and branch checks are taken only once the block is active, so a
+read-modify-write never meets a lookup or another write and is not seen at
+the ports. Contents are undefined at power-up, and the table clear makes
+every word zero. A table write that arrives during the clear is held and
+applied when the clear ends, as section 5.5 gives.

@@ -17,7 +17,8 @@ pins' edges and order on a smaller die.
 The final DEFs of the layouts are named by the first eight digits of their
 MD5 in the table below. Every clean-checkout run since Run 018 rebuilt each
 layout of its day to these files byte for byte, and Run 026 rebuilt all
-six.
+six. The wide-word derivative's DEF is that of Run 027, built in the working
+tree with seven threads, and no clean checkout has rebuilt it yet.
 
 =====================  ===================================  ==========
 Layout                 Configuration                        Final DEF
@@ -28,6 +29,7 @@ Release 1.1            ``signoff/cunene_fic_strict.toml``   0e726e02
 Spare base             ``signoff/cunene_fic_spare.toml``    50681fb1
 Metal revision 1       ``signoff/cunene_fic_ident.toml``    3f3a6a3f
 Compact derivative     ``signoff/cunene_fic_compact.toml``  e7d00e7a
+Wide-word derivative   ``signoff/cunene_fic_wide.toml``     b2a88724
 =====================  ===================================  ==========
 
 1 Release 1.0
@@ -175,3 +177,29 @@ pictures below show release 1.1 and the derivative at the same scale
 .. image:: layout_compact.png
    :width: 717
    :alt: routed layout of the compact derivative of release 1.4
+
+8 Release 1.5, in Preparation
+=============================
+
+Release 1.5 adds the wide-word derivative, ``cunene_fic_wide``: release
+1.1's function, ports and cycle behaviour, strict window included, with six
+``fakeram7_256x256`` macros in place of sixteen, on release 1.1's outline,
+pins, pin order and grid (Cunene-FIC Specification, section 16). Its tag
+table and branch checker are RTL of its own, in which a ring table write
+is a read-modify-write of a 256-bit row, and its other units are release
+1.1's. The band holds three mirrored pairs with channels of 20.832 um, the
+tag pairs in the west and middle and the bitmap pair in the east, and 37
+spare groups stand from the start. One floorplan was judged at placement,
+by its global route and by a detailed route of the band alone, and it
+routed clean. The derivative gave ``SIGNOFF PASS`` in the working tree (Run
+027); the release is not declared until the release run from a clean
+checkout. The pictures below show release 1.1 and the derivative at the
+same scale (``make picture`` and ``make picture-wide``).
+
+.. image:: layout.png
+   :width: 800
+   :alt: routed layout of release 1.0, release 1.1's outline
+
+.. image:: layout_wide.png
+   :width: 800
+   :alt: routed layout of the wide-word derivative of release 1.5

@@ -1588,3 +1588,431 @@ FF with the hold-buffer share, the clock report by macro group, the Vt mix,
 the floorplan and scan check with its outline, the scan shift through all
 nine chains, the four-state check, the random start from three drawn
 states, and the SRAM latency search with its floors, and the spare report.
+
+16 Release 1.5: the Wide-Word Derivative
+========================================
+
+16.1 Product
+------------
+
+A chip whose memory set offers a 256 x 256 macro in place of the 256 x 128
+and 256 x 64 macros takes the checker as the wide-word derivative
+``cunene_fic_wide``. The derivative implements release 1.1's function,
+ports and cycle behaviour, strict window included, with six
+``fakeram7_256x256`` macros in place of release 1.1's sixteen. With three
+lanes the fill verdict comes 11 cycles after the last beat and the branch
+verdict 4 cycles after the check, and the block takes one line every 4
+cycles and one check a cycle. The ring frames, groups and word indices are
+release 1.1's, and a ring write still replaces the whole tag or bitmap word
+that it names (Cunene-FIC Interface, section 15).
+
+The derivative keeps release 1.1's outline, pins and pin order, so it drops
+into release 1.1's place on the chip floorplan. Its names are release 1.1's
+(top ``cunene_fic``, clocks ``clk`` and ``ring_clk``, modes ``func`` and
+``shift``), and its configuration and locked limits are named
+``cunene_fic_wide``. The limits equal release 1.1's but for the macro power
+(section 16.7) and the latency goals, which hold the fill and branch latency
+at release 1.1's 11 and 4 cycles. The derivative is judged by release 1.1's
+locked bench, unchanged. It is a new base layer set, so it carries spare
+groups from the start (section 15.5). Releases 1.0 to 1.4 stay as they are
+and keep building byte for byte.
+
+16.2 Memories
+-------------
+
+The six macros are the ``fakeram7_256x256`` of the ASAP7 platform, four for
+the tag table and two for the bitmap. Their properties and the places of
+lines and slots in them are given in the table below.
+
+======================  ==========================  ==========================
+Property                Tag table                   Bitmap
+======================  ==========================  ==========================
+Master                  ``fakeram7_256x256``        ``fakeram7_256x256``
+Count                   4                           2
+Size (um)               33.25 x 84.0                33.25 x 84.0
+Macro                   line index 11:10            slot index 16
+Row                     line index 9:2              slot index 15:8
+Part of the row         quarter, line index 1:0     bit, slot index 7:0
+                        (64 bits)
+Input pins              266                         266
+Clock pin load          25 fF                       25 fF
+Clock to read data      218 ps                      218 ps
+Setup and hold          50 ps, 50 ps                50 ps, 50 ps
+Power at full rate      12.0 mW (estimate)          12.0 mW (estimate)
+======================  ==========================  ==========================
+
+Quarter q of a row is bits 64q+63 to 64q. The macro area is 16,758 um2,
+against 16,854 um2 for release 1.1's sixteen macros.
+
+The ring addresses both tables by an 11-bit word index w. A tag word is 128
+bits, the tags of lines 2w and 2w+1, and a bitmap word is 64 bits, slots 64w
+to 64w+63 (Cunene-FIC Interface, sections 3.3 and 4). In these terms a word
+lies in the macros as given in the table below.
+
+==============  ==========  ==========  ============================================
+Ring word       Macro       Row         Part of the row
+==============  ==========  ==========  ============================================
+Tag word w      w[10:9]     w[8:1]      half w[0], bits 255:128 when w[0] is 1
+Bitmap word w   w[10]       w[9:2]      quarter w[1:0]
+==============  ==========  ==========  ============================================
+
+All 523 signal pins of the macro lie on M4 along its 84 um west edge, at a
+pitch of 0.144 um. ``rd_out`` takes the lower 37 um (y = 0.048 to 36.792 um)
+and ``wd_in`` the next 37 um (y = 39.744 to 76.488 um), and ``addr_in``,
+``we_in``, ``ce_in`` and ``clk`` lie at the north end, ``clk`` last at
+y = 83.712 um. VDD and VSS are M4 bars, 0.096 um wide, across the macro's
+width, and they alternate every 0.384 um. The macro blocks M1 to M4, so M5
+to M7 cross over it.
+
+The macro's views are typical only, like those of release 1.1's macros, so
+every figure that rests on them is an estimate, and the constraints derate
+the instances of this master by 10% (section 4). A write replaces the whole
+word, and in the cycle of a write the read port returns the old word. The
+platform's simulation model ORs a write into the old word and drives
+``rd_out`` unknown after an edge with ``ce_in`` low. The project therefore
+simulates the macro with its own model in ``rtl/wide/models/``, which
+replaces the word, holds ``rd_out`` while ``ce_in`` is low and starts from
+unknown contents.
+
+16.3 Read-modify-write
+----------------------
+
+The macro has no write mask, and a ring word fills only half or a quarter of
+a row, so a ring table write is a read-modify-write of its row. The write
+data register of the macro pair, in its pin channel, takes the ring word in
+its half or quarter, then the rest of the row from the read word, and the
+merged row is written back. The steps are given in the table below, with the
+write command of the configuration registers (``tag_write_valid`` or
+``bitmap_write_valid``, high for one cycle) registered at edge E0.
+
+======  ==============================  ==============================================
+Edge    Register or macro               Step
+======  ==============================  ==============================================
+E1      request registers beside the    read request, with chip enable high, write
+        macro                           enable low and the row from the word index
+E1      write data register             the ring word in its half or quarter, zero in
+                                        the rest of the row
+E2      macro                           the row is read
+E3      write data register             the read word ORed in outside the ring word's
+                                        half or quarter
+E3      request registers beside the    write request, with chip and write enable high
+        macro                           on the same row
+E4      macro                           the merged row is written
+======  ==============================  ==============================================
+
+The macro select and the half or quarter are registered at E1 with the read
+request. The write is busy from E1 to E4 (``rmw_read``, ``rmw_merge`` and
+``rmw_write``, one cycle each), two cycles longer than in release 1.1, whose
+bank wrote at E2. The write data register returns to zero at E4 and holds
+zero outside a ring write, so the clear needs no data mux, and in the tag
+table the register of the other pair holds zero throughout. The merge lies
+on the SRAM-to-register path of 570 ps (section 7.3), and the same register
+drives ``wd_in``. Setup from ``rd_out`` and hold at ``wd_in`` thus meet at
+the write data registers in each channel.
+
+A read-modify-write never meets a lookup or a second table write, for two
+reasons:
+
+- Table writes reach the main domain one at a time, through the crossing's
+  write handshake (section 2.5). The main domain acknowledges a command
+  when it applies it, and the ring node loads the next command only when a
+  frame for this node ends with no write pending. The next command must
+  therefore wait for the acknowledge to pass the ring-side synchronizer and
+  for a whole frame to end. The ring carries one byte each ``ring_clk``
+  cycle, and a table write frame is at least 11 bytes long (a bitmap word),
+  so two table writes arrive at least 11 ``ring_clk`` cycles apart. That is
+  110 ns, or more than 120 main cycles, against the 4 cycles of a
+  read-modify-write.
+- Table writes are taken only before the enable request is accepted
+  (Cunene-FIC Interface, section 5.5). Fill reads and branch checks are
+  taken only once the block is active, from the end of the key expansion
+  that the accepted enable starts (Cunene-FIC Interface, section 7). The
+  enable is itself a ring command, so it too arrives at least one frame
+  after the last table write.
+
+The RTL asserts this. The assertion ``rmw_alone``, in both ``fic_tag_table``
+and ``fic_branch_checker``, fails when a table write or a lookup request is
+present while a read-modify-write is busy, once a main reset has been
+applied. It covers the cycles from E1 to E4, and not the cycle before E1 in
+which the write is taken. A lookup in that cycle is excluded by the same two
+reasons but is not asserted. In the tag table the write would take priority
+and the read would be lost, and in the branch checker the lookup would read
+the row of the write.
+
+16.4 Clear and scan
+-------------------
+
+After each main reset the table clear writes zero into every row of all six
+macros at once, in 256 cycles, as in release 1.1. The tag table's row
+counter (``clear_row``) drives the rows of both tables, and the write data
+registers hold zero. A table write that arrives during the clear is held
+unacknowledged in the crossing, so the ring shows it pending, and it is
+applied when the clear ends (Cunene-FIC Interface, section 5.5). Its read at
+E2 then comes two edges after the clear's last row write. A main reset
+during a read-modify-write stops it and starts the clear. A ring reset does
+not reach it, because its command has already been applied.
+
+The memory wrapper ``fic_sram_256x256`` holds ``ce_in`` and ``we_in`` low
+while ``scan_en`` is high, so shift leaves the tables intact.
+
+16.5 Lookups and the strict abort
+---------------------------------
+
+A lookup keeps release 1.1's cycles. A tag read requested at E0 is read by
+its macro at E2, and its tag is registered at E3. A branch check taken at E0
+is read at E2, and its verdict is registered at E3 (section 7.5). Each table
+has a one-hot macro select, registered at E2 from a valid lookup and zero
+otherwise, as given in the table below.
+
+==========  ==================  =====  ==============================  ==============================
+Table       Register            Bits   Set from                        Selects
+==========  ==================  =====  ==============================  ==============================
+Tag         ``access_select``   16     a valid read, its macro (line   one 64-bit tag from 4 x 256
+                                       index 11:10) and quarter (line  bits
+                                       index 1:0)
+Bitmap      ``stage2_select``   2      a valid check inside the        one 256-bit word from 2 x 256
+                                       window, its macro (slot index   bits, then one bit by slot
+                                       16)                             index 7:0
+==========  ==================  =====  ==============================  ==============================
+
+Tags are read only for lines inside the window, so both selects come from a
+valid lookup inside the window, and without one the read word is zero. A
+macro's ``rd_out`` holds its last read in the project's model and is unknown
+after an edge with ``ce_in`` low in the kit's model. Both models return the
+old word in the cycle of a write, so after the clear that follows power-up
+``rd_out`` is unknown until the macro is read. The select masks it in
+either case.
+
+The strict window's abort of a target outside the window rests on this zero
+word, as in release 1.1 (section 12.2). ``stage2_in_window`` takes
+``strict``, no macro is selected, the bit reads 0, and the check aborts with
+a branch alarm 4 cycles after it was taken. A select by slot bits alone
+would read the last word of a macro whose gate stayed closed. A legal target
+followed by the same slot bits outside the window would then pass, and a
+macro not yet read after the clear would give an unknown verdict
+(Cunene-FIC Design Review, case D1).
+
+The bitmap's bit select is a 256-to-1 select of the read word, in place of
+release 1.1's 64-to-1 select after an 8-way bank select. It runs from the
+macro outputs, which serve as the read data register, to the verdict
+registers, and it shares the 570 ps of the SRAM-to-register budget with the
+macro select and the wire back to the pins.
+
+16.6 Macro band, channels and pins
+----------------------------------
+
+The band follows release 1.1's rules (section 6.2), with one tier of six
+macros along the north edge. They stand in three pairs, each a mirrored
+macro (MY) with its pins east, a pin channel and a plain macro (R0) with its
+pins west, and the backs of neighbouring pairs abut. The two tag pairs stand
+in the west and the middle, above the lanes and the tracker, and the bitmap
+pair in the east, above the branch checker. The band and its channels are
+sized as given in the table below.
+
+==============================  ==============  ==================================
+Item                            Value           Derivation
+==============================  ==============  ==================================
+Macro width in the band         199.5 um        6 x 33.25
+Channels                        3               one for each pair
+Widest channel on the pitch     20.976 um       (262.548 - 199.5) / 3 = 21.016,
+                                                rounded down to the 0.048 um M4
+                                                and M5 pitch
+Channel width                   20.832 um       three M4 tracks under the widest,
+                                                so that the M5 straps clear the
+                                                macro and row edges
+Band width                      261.996 um      from 0.044 um east of the core's
+                                                west edge
+Band height                     84.0 um         one macro, as in release 1.1
+Rows in a channel               18.832 um       20.832 less a 1.0 um row halo at
+                                                each pin edge
+Cell room in one channel        1,582 um2       18.832 x 84
+Signal pins facing a channel    1,046           2 x 523, every third M4 track at
+                                                each pin edge
+==============================  ==============  ==================================
+
+Each channel holds its pair's request registers, bank gates, write data
+register with the merge, hold buffers and read select. A tag channel reduces
+2 x 256 bits to one 64-bit tag, and the bitmap channel 2 x 256 bits to the
+one legal-entry bit, so the wide read data stays beside its macros. The
+band is compared with release 1.1's in the table below.
+
+==================================  ==========================  ==========================
+Item                                Release 1.1                 Wide-word derivative
+==================================  ==========================  ==========================
+Macros in the band, columns         16, 12                      6, 6
+Pin channels                        6 of 10.272 um              3 of 20.832 um
+Signal pins facing a channel        534 (tag pair) or 556       1,046 on M4, at 0.144 um
+                                    (bitmap column) on M4, at
+                                    0.288 um
+Bank clock gates, SRAM clock pins   16, 16                      6, 6
+Write data registers                4 x 128 and 4 x 64 bits     3 x 256 bits
+==================================  ==========================  ==========================
+
+At each pin edge every third M4 track is a pin, twice the density of
+release 1.1's macros, and global routing does not judge access to such pins
+(Cunene-FIC Design Review, case C4). Each floorplan is therefore judged as
+in section 15.7: at placement, by the global route's edges over capacity in
+each channel, and by a detailed route of the band alone with the router's
+markers by channel, before the whole block is routed. Three different,
+well-founded floorplans that fail their band route would keep the item open
+with the best figure and what limits it.
+
+The grid is release 1.1's (section 6.5). Its M5 straps stand in pairs every
+5.40 um, so every 18.832 um channel row is crossed by at least three pairs.
+At the widest channels, 20.976 um from a centred band, one VDD strap lies
+across the west end of a tag macro's supply bars, where no via joins it,
+and another stands against the end of a channel row, where its rail via is
+obstructed. The channels are therefore 20.832 um and the band starts
+0.044 um east of the core's west edge, which clears every strap from both
+edges by 0.3 um or more. The floorplan check fails a strap across the end of
+a macro's supply bars.
+The macros' supply pins are the M4 bars across their width, which the M5
+straps cross over each macro and join through M4 to M5 vias. The grid's
+macro connection names the derivative's master (Cunene-FIC Design Review,
+cases D3 and D4).
+
+The outline, the pin table and the top mesh are release 1.1's: a die of
+264.708 x 166.320 um around a core of 262.548 x 164.160 um, the south pins
+in the fetch unit's bit order at the 0.48 um pitch with ``clk`` at the
+middle of the edge, the ring pins on the west and the scan pins on the east
+(section 6.4). The ring and scan pins end at y = 53.240 um, well south of
+the band. As for the 1.333 GHz grade, the sign-off's frozen check keeps the
+outline, the pins and the pin order against release 1.1's final layout. The
+hand-off check compares the derivative's LEF pin blocks with release 1.1's
+(Cunene-FIC Design Review, case D2).
+
+16.7 Macro power
+----------------
+
+As in release 1.1, the power of a macro at full access is an assumed figure,
+set in the locked limits. It is scaled by word width from release 1.1's two
+figures (section 7.8), as the table below derives.
+
+==============================  ==============  ==================================
+Item                            Value           Derivation
+==============================  ==============  ==================================
+From the tag macro              10 mW           5 mW per 128 bits, at 256 bits
+From the bitmap macro           12 mW           3 mW per 64 bits, at 256 bits
+Power of each macro             12.0 mW         the larger, taken for all six
+Macro power, full access        72 mW           6 x 12.0, against 64 mW in release
+                                                1.1
+Macro current                   103 mA          72 mW / 0.7 V, against 91 mA
+IR drop limit                   21 mV           3% of 0.7 V (TT)
+SRAM input pins                 1,596           6 x 266, against 1,696
+Hold buffers, one a pin         93 um2          1,596 x 0.058 um2 (HB1xp67)
+==============================  ==============  ==================================
+
+A straight line through release 1.1's two figures (1 mW and 1/32 mW a bit)
+gives about 9 mW at 256 bits, so 12.0 mW is pessimistic. The current is
+drawn by six macros instead of sixteen, so the static drop near the band is
+computed again by the sign-off's IR check at this figure and is not carried
+over from release 1.1. It stays an estimate, like every figure that rests on
+the macro's views.
+
+16.8 Targets
+------------
+
+The targets of the derivative are given in the table below, beside release
+1.1's figures from Run 026. The measured figures of each configuration are
+in the README.
+
+======================  ==========================  ============================  ====================
+Target                  Release 1.1, Run 026        Wide-word derivative          Checked by
+======================  ==========================  ============================  ====================
+Macros                  8 ``fakeram_256x128``, 8    6 ``fakeram7_256x256``        floorplan check
+                        ``fakeram_256x64``
+Die, outline, pins      44,026 um2, 1.6:1, south    the same, held against        die area goal,
+                        225, west 22, east 19       release 1.1's final layout    frozen check,
+                                                                                  hand-off check
+Utilization             54.3%                       about 54%, recorded           floorplan check
+Main clock              889 ps at SS 0.63 V 100 C   the same                      sign-off timing
+                        with OCV, 27 and 8 ps
+                        uncertainty, hold at FF
+Scan shift              5 ns on both clocks         the same                      sign-off timing
+Port budgets            fill 400, branch 355,       the same                      sign-off timing
+                        outputs 445 ps, ring 4 ns
+Insertion delay, skew   265.1 and 57.1 ps at SS     at most 350 and 80 ps over    clock report
+                                                    flops and SRAM clock pins at
+                                                    SS, TT and FF
+SRAM clock latency      14 ps tag, 10 ps bitmap     at least 14 ps (tag) and 10   SRAM latency search
+                                                    ps (bitmap) tolerated at SS   with its floors
+                                                    and FF
+Hold buffers, SLVT      2.82% of cell area, 0% of   under 10%, at most 25%        clock report, Vt mix
+                        cells
+Static IR drop          1.74% at 5.0 and 3.0 mW a   within 3% a rail at 12.0 mW   sign-off IR check
+                        macro                       a macro (estimate)
+Latency, throughput     11 and 4 cycles, 4 cycles   the same, with goals of 11    bench figures
+                        a line, 1 a check           and 4 cycles
+Spares                  none (spare base: 722       groups by section 15.5,       spare report
+                        spares, 76 tie cells)       about 1.5% of logic cells
+Mutants, coverage       100% and 95%, 100%          release 1.1's bars (85% and   sign-off
+                                                    70%, 90%) on the
+                                                    derivative's RTL
+DRC, LVS                no marker, 7 of 7           the same                      sign-off
+Own checks              --                          every check of release 1.1    the derivative's
+                                                                                  checks
+Sign-off                SIGNOFF PASS                SIGNOFF PASS and release run  sign-off command
+                                                    PASS
+======================  ==========================  ============================  ====================
+
+16.9 Implementation
+-------------------
+
+The tag table, the branch checker, the memory wrapper ``fic_sram_256x256``
+and the macro model are files of the derivative's own in ``rtl/wide/``,
+written from release 1.1's sources with the strict-window change. They take
+the place of release 1.1's tag table, branch checker, both memory wrappers
+and both macro models. The other modules are release 1.1's, from the strict
+patch applied to a copy, so the released RTL and the earlier layouts are
+unchanged.
+
+The derivative is a full flow in ``build/cunene_fic_wide``, from synthesis
+at 889 ps to GDS, on release 1.1's outline, pin table and grid. Its band
+script (``flow/macros_wide.tcl``) finds the six macros by query and tells
+the tables apart by instance path (``u_tag_table`` or ``u_branch``), since
+one master serves both. Every script and constraint that names release
+1.1's macro masters takes the derivative's own setting: the grid's macro
+cells, the SRAM derate, the SRAM latency search and its floors, and the
+clock report's macro groups. Spare groups, nine scan chains, the tree, hold
+repair in both modes, routing, the ECO stage, fill and GDS are as for the
+compact derivative (section 15.6), and the hand-off views are rebuilt from
+the derivative's layout. The trial placement of the spare plan leaves cells
+inside the macros that stand back to back, and the plan counts each such
+cell at the nearest place outside the macros. Its grid pitch is 32 um,
+which gives 37 groups, about 1.5% of the logic cells.
+
+16.10 Verification
+------------------
+
+The derivative is judged by release 1.1's locked bench, unchanged, with its
+twelve runs at 0.889 ns on the derivative's RTL. Three of its tests bear on
+the new memories:
+
+- The integrity test loads tag words whose line indices differ from a first
+  one in one bit each, and bitmap words whose indices do likewise, so the
+  neighbouring halves and quarters of a row hold different values. It
+  checks every loaded line and every slot of each loaded bitmap word, so a
+  merge into the wrong half or quarter, or one that clears the rest of the
+  row, fails it.
+- The strict test sends a legal target and then the same slot bits outside
+  the window (case D1).
+- The reload test sends a table write that the clear holds.
+
+The four-state check and the random start from three drawn states run on
+the derivative's RTL, and so do the mutants and the coverage, with release
+1.1's bars. The unit testbench in ``tests/wide/`` drives the derivative's
+tag table and branch checker alone. The project's own checks are release
+1.1's, with these settings of the derivative:
+
+- the clock report by macro group, with the tag and bitmap macros told apart
+  by instance, since one master serves both tables,
+- the SRAM latency search, with floors of 14 ps for the tag macros and
+  10 ps for the bitmap macros at SS and FF, by instance,
+- the floorplan check, which holds release 1.1's outline with the
+  derivative's band,
+- the frozen check of the outline, the pins and the pin order against
+  release 1.1's final layout, and the hand-off check of the LEF pin blocks
+  against release 1.1's.
+
+The scan shift through all nine chains, the Vt mix and the spare report run
+as for the compact derivative (section 15.9).

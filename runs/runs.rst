@@ -46,6 +46,7 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
                          compact
 026    2026-12-27 14:49  release, all    +110.4  0    +9.1     0         0 router, 0 deck        6,539.7   48,590
                          (compact)
+027    2026-12-27 16:52  sign-off, wide  +86.7   0    +9.4     0         0 router, 0 deck        6,617.4   48,238
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -141,3 +142,9 @@ configurations and ``SIGNOFF OPEN`` on the metal revision (the frozen M1
 tool row), and every project check passed; the six parts of ``make
 handoff-check``, the rehearsal and the mask comparison passed
 (``026_release_1_4.rst``). Its figures equal Runs 024 and 025's.
+
+Run 027 is the wide-word derivative of release 1.5, ``cunene_fic_wide``,
+built and signed off in the working tree (``027_wide_derivative.rst``): one
+floorplan, judged at placement, by its global route and by a detailed route
+of the band alone, routed clean and gave ``SIGNOFF PASS``. Its row gives the
+derivative's figures.

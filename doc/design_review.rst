@@ -823,8 +823,9 @@ its integrity test loads neighbouring tag and bitmap words and checks every
 loaded line and slot. The time of the release run was not judged.
 
 The derivative was built, judged and signed off in Run 027, in the working
-tree. Its status by case is given in the table below; the release run from
-a clean checkout has not been made.
+tree, and Run 028 built and judged it again from a clean checkout of
+``7c7fd5f``, with the same results in every row. Its status by case is
+given in the table below.
 
 ====  ==========================================================================
 Case  Status

@@ -12,13 +12,14 @@ run records are in ``runs/``. Each release after 1.0 keeps the outline of
 RTL freeze (commit ``4fe35da``): a die of 264.708 x 166.320 um around a
 core of 262.548 x 164.160 um, with the pins at the same places and in the
 same order, but for the compact derivative of release 1.4, which keeps the
-pins' edges and order on a smaller die.
+pins' edges and order on a smaller die. The wide-word derivative of release
+1.5 keeps release 1.1's outline and pins with other macros.
 
 The final DEFs of the layouts are named by the first eight digits of their
 MD5 in the table below. Every clean-checkout run since Run 018 rebuilt each
 layout of its day to these files byte for byte, and Run 026 rebuilt all
-six. The wide-word derivative's DEF is that of Run 027, built in the working
-tree with seven threads, and no clean checkout has rebuilt it yet.
+six. Run 028 rebuilt all seven, the wide-word derivative to the DEF of Run
+027.
 
 =====================  ===================================  ==========
 Layout                 Configuration                        Final DEF
@@ -178,10 +179,11 @@ pictures below show release 1.1 and the derivative at the same scale
    :width: 717
    :alt: routed layout of the compact derivative of release 1.4
 
-8 Release 1.5, in Preparation
-=============================
+8 Release 1.5
+=============
 
-Release 1.5 adds the wide-word derivative, ``cunene_fic_wide``: release
+Release 1.5 is commit ``7c7fd5f`` (Run 028, ``runs/028_release_1_5.rst``).
+It adds the wide-word derivative, ``cunene_fic_wide``: release
 1.1's function, ports and cycle behaviour, strict window included, with six
 ``fakeram7_256x256`` macros in place of sixteen, on release 1.1's outline,
 pins, pin order and grid (Cunene-FIC Specification, section 16). Its tag
@@ -191,9 +193,9 @@ is a read-modify-write of a 256-bit row, and its other units are release
 tag pairs in the west and middle and the bitmap pair in the east, and 37
 spare groups stand from the start. One floorplan was judged at placement,
 by its global route and by a detailed route of the band alone, and it
-routed clean. The derivative gave ``SIGNOFF PASS`` in the working tree (Run
-027); the release is not declared until the release run from a clean
-checkout. The pictures below show release 1.1 and the derivative at the
+routed clean (Run 027). The release run rebuilt all seven layouts from a
+clean checkout, the earlier six byte for byte, and every configuration but
+the metal revision gave ``SIGNOFF PASS``. The pictures below show release 1.1 and the derivative at the
 same scale (``make picture`` and ``make picture-wide``).
 
 .. image:: layout.png

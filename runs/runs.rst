@@ -47,6 +47,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 026    2026-12-27 14:49  release, all    +110.4  0    +9.1     0         0 router, 0 deck        6,539.7   48,590
                          (compact)
 027    2026-12-27 16:52  sign-off, wide  +86.7   0    +9.4     0         0 router, 0 deck        6,617.4   48,238
+028    2026-12-27 19:31  release, all    +86.7   0    +9.4     0         0 router, 0 deck        6,617.4   48,238
+                         (wide)
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -148,3 +150,13 @@ built and signed off in the working tree (``027_wide_derivative.rst``): one
 floorplan, judged at placement, by its global route and by a detailed route
 of the band alone, routed clean and gave ``SIGNOFF PASS``. Its row gives the
 derivative's figures.
+
+Run 028 is release 1.5 from a clean checkout of ``7c7fd5f``: ``make
+signoff`` built the seven layouts in two chains at once, rebuilt the six
+earlier ones to Run 026's final DEFs and the wide-word derivative to Run
+027's byte for byte, gave ``SIGNOFF PASS`` on six configurations and
+``SIGNOFF OPEN`` on the metal revision (the frozen M1 tool row), and every
+project check passed, in 123 minutes; the seven parts of ``make
+handoff-check``, the rehearsal, the mask comparison and the derivative's
+release run passed (``028_release_1_5.rst``). Its figures equal Runs 026
+and 027's.

@@ -669,10 +669,9 @@ A lane adds about 10,400 cells. Two lanes fall 11,070 instances short of
 Run 001: Three Lanes at Placement, so ``LANES`` is 3.
 
 The size target is the estimate itself, about 48,000 standard cells, and
-it is reported as the placed count. The sign-off limits set a planned size
-of 96,000 cells, a ceiling at twice the estimate, because synthesis
-settings alone move a cell count by about half. The synthesized netlist is
-held within 1.5 times that planned size.
+it is reported as the placed count. The sign-off limits plan the same
+48,000 cells, and the sign-off size check holds the synthesized netlist
+within 1.5 times that, at most 72,000 cells.
 
 Two lanes already match the fill port, so a third lane adds no throughput.
 It gives each lane four spare cycles between lines, and latency and
@@ -981,7 +980,7 @@ Fill and branch latency              11 and 4 cycles, as release 1.1            
 Throughput                           4 cycles a line (21.3 GB/s), 1 cycle a check, in      ``test=workload``,
                                      both strict settings                                  ``test=strict_workload``
 Footprint                            outline, pins, their places and order of release 1.1  sign-off ``frozen`` check
-Size                                 about 48,000 cells (ceiling 96,000)                   sign-off size check
+Size                                 about 48,000 cells (at most 72,000 synthesized)       sign-off size check
 ===================================  ====================================================  ==========================
 
 13.3 Budgets at 750 ps
@@ -1110,8 +1109,8 @@ logic between them (case G4).
 
 The first synthesis at 750 ps gave 41,484 cells with 5,736 registers and
 the 16 macros (41,468 standard cells in the sign-off's count; release 1.1
-had 40,298), within the estimate of about 48,000 and the ceiling of
-96,000. The floorplan gives 53.43% utilization on the held core and the
+had 40,298), within the estimate of about 48,000 and the size check's
+bound of 72,000. The floorplan gives 53.43% utilization on the held core and the
 placement 53.92% (floorplan check of Run 017).
 
 13.7 Constraints and exceptions

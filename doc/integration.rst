@@ -306,8 +306,11 @@ Step  Action                                                  Minimum
 ====  ======================================================  =====================
 1     Start ``clk`` and ``ring_clk``                          --
 2     Hold ``rst_n`` and ``ring_rst_n`` low, together or one  40 ns each (4
-      after the other                                         ``ring_clk`` cycles)
-3     Release both resets                                     --
+      after the other. ``ring_rst_n`` must be applied before  ``ring_clk`` cycles)
+      ``rst_n`` is released
+3     Release both resets, and hold ``ring_in_valid`` low at  4 ``ring_clk`` edges
+      the first 4 ``ring_clk`` edges after ``ring_rst_n``
+      rises
 4     Load over the ring as in section 6                      256 ``clk`` cycles of
                                                               table clear first
 ====  ======================================================  =====================
@@ -336,7 +339,11 @@ Verdict data              ``*_pass``, ``*_id`` and ``*_tag``    unchanged
                           set to 0
 ``ring_out``,             unchanged, the ring node forwards     low until ``ring_in_valid`` has
 ``ring_out_valid``        frames; a write in flight is dropped  been low for one cycle; a frame
-                                                                cut by the reset is discarded
+                                                                cut by the reset, or one that
+                                                                starts before the first 4
+                                                                ``ring_clk`` edges after
+                                                                ``ring_rst_n`` rises, is
+                                                                discarded and not forwarded
 Key, base, enable,        cleared; the table clear starts       unchanged; a write not yet applied
 ``strict``, counters                                            is lost
 ========================  ====================================  ====================================
@@ -545,7 +552,8 @@ dropped, which is why step 1 comes first. A write that completes while the
 previous one is still pending is also dropped. The shortest frame with its
 idle cycle takes 5 ``ring_clk`` cycles, longer than the 4 in which a pending
 write normally clears, so frames sent back to back are not dropped in
-normal operation. Step 6 confirms that none was lost.
+normal operation. Step 6 confirms that none was lost. Step 6 is sent at
+least 1 µs after the last frame of step 5 ends.
 
 Steps 2 and 3 may also be sent during the clear, or started during the main
 reset, since key and base writes are applied at once. A write whose frame
@@ -596,7 +604,8 @@ Later metal revisions              0xC1              0x1N, N the metal   unchang
 =================================  ================  ==================  ===============
 
 The block's answer never depends on the main domain, so the read may come
-at any time after the ring reset, also during step 1. A loader that reads
+once the ring has been idle for the first 4 ``ring_clk`` edges after
+``ring_rst_n`` rises, also during step 1. A loader that reads
 the identity before step 6 expects ``proto_alarms`` at 1 on release 1.1 and
 on the spare base, and at 0 on a metal revision.
 

@@ -207,7 +207,11 @@ A frame is a run of consecutive valid bytes, ended by a cycle with
 ``ring_in_valid`` low. After a ring reset the node neither forwards nor
 decodes bytes, and holds ``ring_out_valid`` low, until it has seen
 ``ring_in_valid`` low for one cycle. A frame cut by a ring reset is
-therefore discarded whole.
+therefore discarded whole. The node leaves a ring reset three ``ring_clk``
+cycles after ``ring_rst_n`` rises, so ``ring_in_valid`` must be low at the
+first 4 ``ring_clk`` edges after the rise, three for the synchronizer and
+one for a rise that meets a sampling edge. A frame that starts earlier is
+discarded whole and not forwarded.
 
 5.2 Frame format
 ----------------
@@ -397,7 +401,8 @@ In the metal revision of release 1.3 (``cunene_fic_ident``), a group 6 read
 with a payload of 2 bytes returns the identity byte and then the revision
 byte, and counts no alarm. The index is ignored. A group 6 write, a group 6
 read with any other payload length, and every group 7 frame are dropped
-and count one protocol alarm, as in release 1.1. Like any other read, a
+and count one protocol alarm, as in release 1.1. The payload bytes of such
+a read are undefined, as for any malformed read. Like any other read, a
 group 6 read whose reserved header bits are not 0 is dropped and counted.
 Both bytes are fixed in the ring domain, so a group 6 read of the right
 length is answered during a main reset and after a ring reset alone. The
@@ -424,6 +429,10 @@ After an accepted enable, the block computes K^2 to K^8 from the key. The
 expansion takes 17 ``clk`` cycles from the cycle in which the enable is
 accepted to its end, within the bound of 32 cycles. The block is active
 from its end: ``fill_ready`` and ``br_ready`` rise, and status bit 1 is set.
+At the ports, the ready outputs are first sampled high at the 24th ``clk``
+edge after the ``ring_clk`` edge that samples the idle cycle ending the
+enable frame, or one edge later when the crossing's synchronizer resolves
+late.
 While the expansion runs, both ready outputs stay low, so fills and branches
 offered then are simply not taken. The block stays active until the next
 main reset.
@@ -450,14 +459,18 @@ for at least 4 ``ring_clk`` cycles (40 ns). This covers the synchronizer in
 each domain and the clearing of both handshakes from either side.
 
 At power-up both resets must be applied, together or one after the other,
-before any traffic. Until a domain has been reset once, its state is
+before any traffic, and ``ring_rst_n`` must be applied before ``rst_n`` is
+released. Until a domain has been reset once, its state is
 undefined, and a ring domain that was never reset can pass a random write
 command to the main domain. A reset of one domain alone, as described below,
 is defined only once both domains have been reset.
 
 A reset takes effect in its domain three cycles of its clock after the
 reset input is first sampled low, because of the synchronizer. Verdicts and
-transfers in those cycles are ordinary. After a main reset or a ring reset,
+transfers in those cycles are ordinary. Counting E0 as the first ``clk``
+edge that samples ``rst_n`` low, transfers at E0 to E2 and verdicts sampled
+at E0 to E3 are ordinary. Both ready outputs are sampled low from E3. From
+E4 no verdict is sampled and the verdict data reads 0. After a main reset or a ring reset,
 the ring-side snapshot reads 0 until its first refresh.
 
 A main reset (``rst_n`` alone) does the following:
@@ -471,6 +484,9 @@ A main reset (``rst_n`` alone) does the following:
   state and the three counters are cleared,
 * a ring write in flight is dropped, and a write that completes during the
   reset is dropped and counts no alarm,
+* a protocol alarm of a frame that ends while ``rst_n`` is low is not
+  counted, and one whose frame ends from the rise of ``rst_n`` until 6
+  ``ring_clk`` cycles after it may be counted or not,
 * the table clear starts. It writes zero into every word of both tables in
   256 cycles, and sets ``clear_done`` at its end.
 
@@ -499,21 +515,30 @@ when its frame ends:
 
 When both resets are applied together, both sets of actions take place.
 
+``ring_clk`` may stop between frames while neither reset is applied. Fills
+and branch checks do not depend on it. The bound of section 5.4 holds again
+from 1 µs after it restarts.
+
 9 Design Values
 ===============
 
 The timing figures that the testbench checks are given in the table below.
 
-=====================================  ======  ===========
-Figure                                 Value   Limit
-=====================================  ======  ===========
-Fill latency L, back-to-back beats     11      at most 14
-Branch latency L                       4       at most 6
-Fill cycles per line, full rate        4       at most 4
-Branch cycles per check, full rate     1       at most 1
-Key expansion                          17      at most 32
-Table clear                            256     --
-=====================================  ======  ===========
+=====================================  ==========================================  ===========
+Figure                                 Value                                       Limit
+=====================================  ==========================================  ===========
+Fill latency L, back-to-back beats     11                                          at most 14
+Branch latency L                       4                                           at most 6
+Fill cycles per line, full rate        4                                           at most 4
+Branch cycles per check, full rate     1                                           at most 1
+Key expansion                          17 from the accepted enable; ready first    at most 32
+                                       sampled high at the 24th ``clk`` edge
+                                       after the ``ring_clk`` edge that samples
+                                       the idle cycle ending the enable frame,
+                                       or one edge later when the crossing's
+                                       synchronizer resolves late
+Table clear                            256                                         --
+=====================================  ==========================================  ===========
 
 10 Memories
 ===========
@@ -600,8 +625,9 @@ Item                               Release 1.1 and the    Metal revision 1
 Group 6 read, payload of 2 bytes   dropped, protocol      identity 0xC1 and
                                    alarm, placeholders    revision 0x11, no alarm
                                    pass unchanged
-Group 6 read, any other length     dropped, protocol      the same
-                                   alarm
+Group 6 read, any other length     dropped, protocol      the same; its payload
+                                   alarm                  bytes are undefined, as
+                                                          for any malformed read
 Group 6 write, every group 7       dropped, protocol      the same
 frame                              alarm
 =================================  =====================  ======================

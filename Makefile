@@ -25,6 +25,7 @@ export BENCH_PERIOD_NS := 0.889
 STAMP := python3 scripts/stamp.py
 
 include tools/make.mk
+include tools/bench.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts global-route route eco final gds equivalence early bench \
@@ -33,7 +34,7 @@ include tools/make.mk
         random-start-strict equivalence-strict \
         clock-report clock-groups sram-latency vt-mix floorplan-check scan-shift four-state \
         picture signoff handoff handoff-check handoff-check-views handoff-bad \
-        sim sim-verilator sim-simulator random-start clean FORCE \
+        sim sim-verilator sim-simulator sim-crossing crossing-bad random-start clean FORCE \
         grade-synth grade-floorplan grade-place grade-cts grade-route grade-eco grade grade-global-route \
         clock-report-grade vt-mix-grade floorplan-check-grade scan-shift-grade four-state-grade random-start-grade \
         sram-latency-grade signoff-grade early-grade handoff-grade handoff-check-grade grade-checks \
@@ -1616,7 +1617,14 @@ handoff-bad: handoff
 
 VERILATOR_DIR := build/sim/verilator
 
-sim: sim-verilator sim-simulator
+# The ring crossing bench has a top and a run list of its own, because the
+# main bench is held as it is
+CROSSING_TOP   := ring_crossing_tb
+CROSSING_FILES := tb/ring_crossing_tb.sv
+CROSSING_RUNS  := tb/crossing_runs.txt
+CROSSING_DIR   := build/sim/crossing_verilator
+
+sim: sim-verilator sim-simulator sim-crossing
 
 # The bench's long test process takes minutes to optimise and the runs are
 # short, so its C++ is split and compiled without optimisation.
@@ -1633,6 +1641,23 @@ sim-verilator:
 
 sim-simulator:
 	$(call simulate,build/sim/simulator_runs)
+
+sim-crossing:
+	rm -rf $(CROSSING_DIR)
+	mkdir -p build/sim
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps \
+	    --top-module $(CROSSING_TOP) -Mdir $(CROSSING_DIR) -o bench -j $(NUM_THREADS) \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	    $(RTL_FILES) $(MODEL_FILES) $(CROSSING_FILES) > build/sim/crossing_verilator.log 2>&1 \
+	    || { tail -20 build/sim/crossing_verilator.log; exit 1; }
+	scripts/bench_runs.sh $(CROSSING_RUNS) build/sim/crossing_verilator_runs $(CROSSING_DIR)/bench
+	scripts/bench_runs.sh $(CROSSING_RUNS) build/sim/crossing_simulator_runs \
+	    $(CROSSING_SIMULATOR) $(RTL_FILES) $(MODEL_FILES) $(CROSSING_FILES)
+
+# Both runs of the crossing bench must fail on a copy of the RTL with the two
+# faults that it was written for put back
+crossing-bad:
+	python3 tests/cases/crossing_bad.py --simulator "$(CROSSING_SIMULATOR)" --threads $(NUM_THREADS)
 
 # Every register and memory of the design starts at a drawn value, and the
 # bench then applies the resets as at power-up. The seeds are fixed so that

@@ -872,3 +872,66 @@ change ``strict`` or ``window_base`` while checks are in flight, or send a
 tag and a bitmap write in one cycle. The spare plan's count of cells that a
 trial placement leaves inside the macros moves each to the nearest place
 outside them, which the legalizer need not choose.
+
+11 The Ring Crossing, Release 1.6
+=================================
+
+Cases X1 and X2 are faults of the crossing between the ring node and the
+main domain, found after release 1.5 in ``fic_ring_node`` and
+``fic_ring_cdc``, which every configuration carries. Both were mended in
+the RTL of release 1.0.1, and the strict-window patch, the identity patch
+and the wide-word derivative's sources take the mend from it. Cases X3 and
+X4 were found while the mend was designed. The cases and what covers them
+are given in the table below. The rows name the crossing bench's runs by
+their ``+test=`` argument.
+
+====  ========  ==================================  ==================================  ==============================
+Case  Severity  Failing case                        Fix, or reason for none             Covered by
+====  ========  ==================================  ==================================  ==============================
+X1    medium    A malformed frame for this node     The ring node keeps its alarm       ``test=alarm_reset`` of the
+                that ends at R0+2, where R0 is the  toggle through a ring reset and     crossing bench at R0 to R0+3,
+                first ``ring_clk`` edge that        does not toggle it on a frame end   for four kinds of frame;
+                samples ``ring_rst_n`` low, counts  while the ring reset is applied.    mutant 112 of release 1.0.1's
+                no protocol alarm. The node toggles The main domain no longer ignores   draw (``~ring_rst`` stuck at
+                at that edge and its reset returns  alarm edges during a ring reset     1) is caught by it alone
+                the toggle at the next, while the   (Cunene-FIC Specification,
+                main domain ignored alarm edges     section 5.4).
+                from the same edge on. A ring
+                master could hide a bad frame
+                behind a ring reset pulse.
+
+X2    medium    A main reset cleared the held       The held snapshot has no reset and  ``test=snapshot_reset`` with
+                snapshot in its first cycle,        changes only at the edge that       the assertion
+                whatever the state of the           raises a new request. The ring      ``held_with_request``, which
+                snapshot handshake, so the ring     side zeroes its own copy in either  fires at the first main reset
+                side could capture bits that were   reset, so nothing reads the held    on the old RTL
+                still changing, and a read in the   word before its first load.
+                next two ring cycles could return
+                a word that never existed.
+
+X3    medium    Keeping the toggle through a ring   The main reset, as the ring domain  the four-state check on the
+                reset leaves it unknown at          sees it, sets the toggle to 0.      RTL and on every final
+                power-up if nothing else sets it.   Both clocks run in either reset     netlist
+                                                    (Cunene-FIC Interface, section
+                                                    8.2).
+
+X4    medium    That clear of the toggle can reach  The main domain ignores alarm       reasoning alone: the window
+                the main domain up to about 45 ns   edges until the ring side's view    needs a reset of the minimum
+                after ``rst_n`` falls when the      of the main reset has ended and     length and a late-resolving
+                ring synchronizer resolves late,    come back through a second          synchronizer, which a
+                later than ``rst`` falls after a    synchronizer (``u_reset_echo``).    simulation of the RTL does not
+                reset of the minimum 40 ns, and                                         give; the sign-off's crossings
+                would then count as an alarm.                                           check judges the new
+                                                                                        synchronizer
+====  ========  ==================================  ==================================  ==============================
+
+The crossing bench cannot show X2 at the ports, because in a simulation of
+the RTL every bit settles at the edge that changes it and a capture is never
+torn. The case therefore rests on the assertion, which the sign-off's
+bench and mutant runs, Verilator and the simulator all evaluate. With
+assertions switched off, or on a netlist, the snapshot run passes the old
+RTL. The crossing bench reads ``proto_alarms`` alone of the counters, with
+the fill and branch inputs idle, and takes the expected ``strict`` status
+bit from its first read, so a copy that never sets it would pass as release
+1.0. It sends no write that ends near either reset, and its main resets
+of 45 ns never open X4's window.

@@ -271,6 +271,16 @@ so ``fill_ready`` and ``br_ready`` are low before the logic behind them
 enters reset. Each domain sees the other's reset through a ``fic_sync`` and
 clears its half of both handshakes.
 
+Two registers that the other domain reads are kept through a reset. The
+protocol alarm toggle of the ring node keeps its value through a ring reset
+and does not change on a frame end while the ring reset is applied. The
+main reset, as the ring domain sees it, sets the toggle to 0, and the main
+domain ignores alarm edges until that view of the main reset has ended and
+come back through a second ``fic_sync``. The held snapshot in the main
+domain has no reset and changes only at the edge that raises a new snapshot
+request, which the assertion ``held_with_request`` checks in every
+simulation of the RTL.
+
 What each reset does alone and together, and the minimum length of 4
 ``ring_clk`` cycles, are given in Cunene-FIC Interface, section 8.2. The
 length is derived in section 7.7.
@@ -793,6 +803,19 @@ ends too late still stops it. The case ``tests/cases/reload_sequence_bad.py``
 (``make reload-bad``) shows this with the writes delayed by 8 ring cycles
 and with each of release 1.1's two sequences, and its copies of the bench
 print the figures above at both periods (Run 019).
+
+The ring crossing bench (``tb/ring_crossing_tb.sv``, ``make sim-crossing``)
+has a top and a run list of its own, because the main bench is held. Its
+run ``test=alarm_reset`` ends a malformed frame for this node, and one for
+another node, at each of the 4 ring edges from the first that samples
+``ring_rst_n`` low, and checks that each of the first three counts one
+protocol alarm and the fourth none. Its run ``test=snapshot_reset`` applies
+main resets at 8 phases against ``ring_clk``, with and without a ring
+reset, after loading the block and counting alarms, and checks every read
+during and after each reset. A main reset cannot tear a read in a
+simulation of the RTL, so that run rests on the assertion
+``held_with_request``. Both runs fail on a copy of the RTL with the two
+faults that the crossing had before release 1.6 (``make crossing-bad``).
 
 A run that prints ``fill_latency`` or ``branch_latency`` measures it
 only on requests without contention. All twelve runs passed in the

@@ -287,7 +287,7 @@ index 4ea2b6f..9d4b4e5 100644
  # Scripts and vector files
  # ------------------------------------------------------------------------------
 diff --git a/rtl/cunene_fic.sv b/rtl/cunene_fic.sv
-index f3d2412..57628fb 100644
+index 6906f25..371060c 100644
 --- a/rtl/cunene_fic.sv
 +++ b/rtl/cunene_fic.sv
 @@ -3,7 +3,8 @@
@@ -300,7 +300,7 @@ index f3d2412..57628fb 100644
  ) (
    input  logic         clk,
    input  logic         rst_n,
-@@ -150,7 +151,9 @@ module cunene_fic #(
+@@ -151,7 +152,9 @@ module cunene_fic #(
    logic [10:0]  bitmap_write_index;
    logic [63:0]  bitmap_write_data;
  
@@ -310,9 +310,9 @@ index f3d2412..57628fb 100644
 +  ) u_ring_node (
      .ring_clk       (ring_clk),
      .ring_rst       (ring_rst),
-     .ring_node_id   (ring_node_id),
+     .main_in_reset  (main_in_reset),
 diff --git a/rtl/fic_ring_node.sv b/rtl/fic_ring_node.sv
-index 44a4cf9..001dfa2 100644
+index f41238e..2b77246 100644
 --- a/rtl/fic_ring_node.sv
 +++ b/rtl/fic_ring_node.sv
 @@ -2,7 +2,9 @@
@@ -325,8 +325,8 @@ index 44a4cf9..001dfa2 100644
 +) (
    input  logic         ring_clk,
    input  logic         ring_rst,
-   input  logic [1:0]   ring_node_id,
-@@ -22,6 +24,7 @@ module fic_ring_node (
+   input  logic         main_in_reset,
+@@ -23,6 +25,7 @@ module fic_ring_node (
  );
  
    localparam logic [4:0] LAST_POSITION = 5'd31;
@@ -334,7 +334,7 @@ index 44a4cf9..001dfa2 100644
  
    // ==========================================================================
    // Frame position
-@@ -95,7 +98,7 @@ module fic_ring_node (
+@@ -96,7 +99,7 @@ module fic_ring_node (
    assign write          = header[7];
    assign group          = header[6:4];
    assign reserved_clear = header[3:2] == 2'b00;
@@ -343,7 +343,7 @@ index 44a4cf9..001dfa2 100644
    assign payload_offset = position - 5'd3;
    assign in_payload     = position >= 5'd3;
    assign length_right   = position == payload_length + 5'd3;
-@@ -109,6 +112,7 @@ module fic_ring_node (
+@@ -110,6 +113,7 @@ module fic_ring_node (
        3'd3:    payload_length = 5'd16;
        3'd4:    payload_length = 5'd8;
        3'd5:    payload_length = 5'd2;
@@ -351,7 +351,7 @@ index 44a4cf9..001dfa2 100644
        default: payload_length = 5'd0;
      endcase
    end
-@@ -126,7 +130,7 @@ module fic_ring_node (
+@@ -127,7 +131,7 @@ module fic_ring_node (
    assign read_index = {ring_in, index_low};
  
    // Snapshot layout: status 4:0, window base 26:5, counters 0 to 2 from bit 27,
@@ -360,7 +360,7 @@ index 44a4cf9..001dfa2 100644
    always_comb begin
      read_word = '0;
      case (group)
-@@ -140,13 +144,14 @@ module fic_ring_node (
+@@ -141,13 +145,14 @@ module fic_ring_node (
            default: read_word = '0;
          endcase
        end

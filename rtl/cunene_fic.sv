@@ -115,6 +115,7 @@ module cunene_fic #(
   // Configuration and ring
   // ==========================================================================
 
+  logic         main_in_reset;
   logic         command_valid;
   logic [2:0]   command_group;
   logic [10:0]  command_index;
@@ -152,6 +153,7 @@ module cunene_fic #(
   fic_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
+    .main_in_reset  (main_in_reset),
     .ring_node_id   (ring_node_id),
     .ring_in        (ring_in),
     .ring_in_valid  (ring_in_valid),
@@ -178,6 +180,7 @@ module cunene_fic #(
     .snapshot        (snapshot),
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
+    .main_in_reset   (main_in_reset),
     .write_load      (write_load),
     .write_group     (write_group),
     .write_index     (write_index),

@@ -15,6 +15,7 @@ module fic_ring_cdc (
 
   input  logic         ring_clk,
   input  logic         ring_rst,
+  output logic         main_in_reset,
   input  logic         write_load,
   input  logic [2:0]   write_group,
   input  logic [10:0]  write_index,
@@ -34,7 +35,7 @@ module fic_ring_cdc (
   logic snapshot_ack;
   logic snapshot_ack_main;
   logic alarm_toggle_main;
-  logic main_in_reset;
+  logic main_reset_echo;
   logic write_ack;
   logic write_ack_ring;
   logic snapshot_request;
@@ -45,6 +46,7 @@ module fic_ring_cdc (
   fic_sync #(.WIDTH(1)) u_write_req    (.clk(clk), .d(write_request), .q(write_request_main));
   fic_sync #(.WIDTH(1)) u_snapshot_ack (.clk(clk), .d(snapshot_ack),  .q(snapshot_ack_main));
   fic_sync #(.WIDTH(1)) u_alarm        (.clk(clk), .d(alarm_toggle),  .q(alarm_toggle_main));
+  fic_sync #(.WIDTH(1)) u_reset_echo   (.clk(clk), .d(main_in_reset), .q(main_reset_echo));
 
   // Main to ring
   fic_sync #(.WIDTH(1)) u_main_reset   (.clk(ring_clk), .d(rst),              .q(main_in_reset));
@@ -112,8 +114,9 @@ module fic_ring_cdc (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      // The held word is kept, because the ring side may be taking it. The ring
+      // side zeroes its own copy in either reset.
       snapshot_request <= 1'b0;
-      snapshot_held    <= '0;
     end else if (snapshot_request == snapshot_ack_main) begin
       snapshot_request <= ~snapshot_request;
       snapshot_held    <= snapshot;
@@ -140,14 +143,39 @@ module fic_ring_cdc (
 
   logic alarm_seen;
 
-  // Edges are ignored while the ring is in reset, because its toggle then returns to 0
+  // The ring node keeps its toggle through a ring reset, and the main reset returns
+  // it to 0 on the ring side. Edges are ignored until the ring side's view of the main
+  // reset has ended and crossed back, which covers that return.
   always_ff @(posedge clk) begin
     alarm_seen <= alarm_toggle_main;
-    if (rst | ring_in_reset) begin
+    if (rst | main_reset_echo) begin
       alarm_ring <= 1'b0;
     end else begin
       alarm_ring <= alarm_toggle_main != alarm_seen;
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // The ring side may take the held word at any ring edge while a request is
+  // open, so the word changes only at an edge that raises the next request.
+  // From a random power-up state the check waits for a reset, as in the
+  // verdict tracker.
+  bit reset_applied;
+
+  initial reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  held_with_request : assert property (@(posedge clk)
+    reset_applied && (rst || snapshot_request != snapshot_ack_main) |=> $stable(snapshot_held));
+`endif
 
 endmodule

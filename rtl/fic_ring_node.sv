@@ -5,6 +5,7 @@
 module fic_ring_node (
   input  logic         ring_clk,
   input  logic         ring_rst,
+  input  logic         main_in_reset,
   input  logic [1:0]   ring_node_id,
   input  logic [7:0]   ring_in,
   input  logic         ring_in_valid,
@@ -208,10 +209,14 @@ module fic_ring_node (
   assign write_load  = frame_end & own & write & frame_right & ~write_pending;
   assign frame_alarm = frame_end & own & (~frame_right | (write & write_pending));
 
+  // The toggle keeps its value through a ring reset, so an alarm raised in the last
+  // ordinary cycle before the reset is not taken back, and no frame end is decoded
+  // while the ring reset is applied. The main reset sets it to 0, and the main domain
+  // ignores its edges until the ring side's view of that reset has ended.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (main_in_reset) begin
       alarm_toggle <= 1'b0;
-    end else if (frame_alarm) begin
+    end else if (frame_alarm & ~ring_rst) begin
       alarm_toggle <= ~alarm_toggle;
     end
   end

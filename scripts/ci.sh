@@ -43,6 +43,8 @@ step gf_kat       python3 tests/check_gf_kat.py
 # Function on the RTL
 step function     signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 step random_start make random-start
+step crossing     make sim-crossing NUM_THREADS="$THREADS"
+step crossing_bad make crossing-bad NUM_THREADS="$THREADS"
 
 # Release 1.1 on the patched copy, through the configuration of the ECO
 step strict_model    bash -c "make eco-strict-src && python3 -m unittest discover -s build/eco/src/model -p 'test_*.py'"

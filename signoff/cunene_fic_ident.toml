@@ -89,6 +89,17 @@ figure = "cells_resized"
 max    = 0
 
 # ------------------------------------------------------------------------------
+# Ring crossing bench
+# ------------------------------------------------------------------------------
+
+# The main bench is held as it is, so the reset cases of the ring crossing
+# run in a bench of their own.
+[[extra_bench]]
+top      = "ring_crossing_tb"
+files    = ["tb/ring_crossing_tb.sv"]
+plusargs = ["+test=alarm_reset", "+test=snapshot_reset"]
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
@@ -102,8 +113,8 @@ reason = "asynchronous reset inputs, each through a two-flop synchronizer into i
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset_main.rst", "u_reset_ring.rst"]
-reason = "each domain sees the other's synchronous reset through a two-flop synchronizer"
+from   = ["u_reset_main.rst", "u_reset_ring.rst", "u_ring_cdc.u_main_reset.q"]
+reason = "each domain sees the other's synchronous reset through a two-flop synchronizer, and the ring side's view of the main reset returns to the main domain through one"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,7 +130,7 @@ reason = "held write command, stable while its request is open and taken when th
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_cdc.snapshot_held"]
-reason = "held snapshot of status and counters, stable while its request is open and taken when the synchronized request changes"
+reason = "held snapshot of status and counters, loaded only at the edge that raises a request once the previous one is acknowledged, so stable while its request is open, and taken when the synchronized request changes (assertion held_with_request)"
 
 # ------------------------------------------------------------------------------
 # Scan

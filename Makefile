@@ -53,7 +53,7 @@ include tools/bench.mk
         wide-global-route wide-band-route wide-channels picture-wide-congestion floorplan-check-wide \
         floorplan-bad-wide early-wide clock-report-wide vt-mix-wide scan-shift-wide four-state-wide random-start-wide \
         sram-latency-wide spare-report-wide signoff-wide handoff-wide handoff-check-wide lef-pins-bad picture-wide wide-checks \
-        signoff-chain-releases signoff-chain-derivatives
+        signoff-chain-releases signoff-chain-derivatives signoff-checks
 
 all: gds
 
@@ -858,11 +858,13 @@ $(COMPACT_STAMPS)/spare_trial.sha: $(COMPACT)/2_floorplan.odb FORCE
 $(COMPACT)/3_spare_trial.def: $(COMPACT_STAMPS)/spare_trial.sha
 	$(call route,flow/place.tcl,3_spare_trial,PLACE_STAGE=trial $(COMPACT_SETTINGS))
 
+# The trial placement leaves cells inside the macro band, among them the
+# tag table's write enable registers, so they count outside the macros.
 $(COMPACT_STAMPS)/spare_plan.sha: $(COMPACT)/3_spare_trial.def FORCE
-	@$(STAMP) $@ --text "PITCH=$(COMPACT_SPARE_PITCH)" $< scripts/spare_plan.py scripts/spare_report.py
+	@$(STAMP) $@ --text "PITCH=$(COMPACT_SPARE_PITCH) --outside-macros" $< scripts/spare_plan.py scripts/spare_report.py
 
 $(COMPACT_PLAN): $(COMPACT_STAMPS)/spare_plan.sha
-	python3 scripts/spare_plan.py --early --pitch $(COMPACT_SPARE_PITCH) --def $(COMPACT)/3_spare_trial.def --plan $@ \
+	python3 scripts/spare_plan.py --early --outside-macros --pitch $(COMPACT_SPARE_PITCH) --def $(COMPACT)/3_spare_trial.def --plan $@ \
 	    $(foreach lef,asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef))
 
 $(COMPACT_STAMPS)/place_global.sha: $(COMPACT)/2_floorplan.odb $(COMPACT_PLAN) FORCE
@@ -1420,6 +1422,16 @@ signoff:
 	$(MAKE) -j 2 signoff-chain-releases signoff-chain-derivatives
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || failed="$$failed signoff-runs"; \
+	$(MAKE) --no-print-directory signoff-checks || failed="$$failed project-checks"; \
+	python3 scripts/signoff_verdicts.py $(foreach pair,$(SIGNOFF_CONFIGS),$(SIGNOFF)/$(word 1,$(subst :, ,$(pair)))) \
+	    || failed="$$failed verdicts"; \
+	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
+	echo "Sign-off and project checks passed, and all seven configurations are signed off"
+
+# The project's checks of all seven built layouts, each layout held, after
+# their sign-off runs, whose folders some checks read
+signoff-checks:
+	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $(HELD_LAYOUT) $$check || failed="$$failed $$check"; \
 	done; \
@@ -1430,10 +1442,8 @@ signoff:
 	    || failed="$$failed ident-checks"; \
 	$(MAKE) --no-print-directory $(STRICT_HELD) $(COMPACT_HELD) compact-checks || failed="$$failed compact-checks"; \
 	$(MAKE) --no-print-directory $(STRICT_HELD) $(WIDE_HELD) wide-checks || failed="$$failed wide-checks"; \
-	python3 scripts/signoff_verdicts.py $(foreach pair,$(SIGNOFF_CONFIGS),$(SIGNOFF)/$(word 1,$(subst :, ,$(pair)))) \
-	    || failed="$$failed verdicts"; \
-	if [ -n "$$failed" ]; then echo "Sign-off failed:$$failed"; exit 1; fi; \
-	echo "Sign-off and project checks passed, and all seven configurations are signed off"
+	if [ -n "$$failed" ]; then echo "Project checks failed:$$failed"; exit 1; fi; \
+	echo "Project checks passed on all seven layouts"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

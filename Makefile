@@ -523,8 +523,8 @@ $(SPARE_REPORT): $(SPARE)/6_final.def scripts/spare_report.py
 
 spare-report: $(SPARE_REPORT)
 
-# The tree of release 1.1 at SS (Run 013), to 2 ps
-SPARE_CLOCK_MATCH := SS 265.1 57.1 2.0
+# The tree of release 1.1 at SS (Run 029), to 2 ps
+SPARE_CLOCK_MATCH := SS 248.0 46.5 2.0
 
 clock-report-spare: private BUILD := $(SPARE)
 clock-report-spare: $(SPARE)/6_final.def

@@ -892,13 +892,13 @@ X1    medium    A malformed frame for this node     The ring node keeps its alar
                 that ends at R0+2, where R0 is the  toggle through a ring reset and     crossing bench at R0 to R0+3,
                 first ``ring_clk`` edge that        does not toggle it on a frame end   for four kinds of frame;
                 samples ``ring_rst_n`` low, counts  while the ring reset is applied.    mutant 112 of release 1.0.1's
-                no protocol alarm. The node toggles The main domain no longer ignores   draw (``~ring_rst`` stuck at
-                at that edge and its reset returns  alarm edges during a ring reset     1) is caught by it alone
-                the toggle at the next, while the   (Cunene-FIC Specification,
-                main domain ignored alarm edges     section 5.4).
-                from the same edge on. A ring
-                master could hide a bad frame
-                behind a ring reset pulse.
+                no protocol alarm. The node         The main domain no longer ignores   draw (``~ring_rst`` stuck at
+                toggles at that edge and its reset  alarm edges during a ring reset     1) is caught by it alone
+                returns the toggle at the next,     (Cunene-FIC Specification,
+                while the main domain ignored       section 5.4).
+                alarm edges from the same edge on.
+                A ring master could hide a bad
+                frame behind a ring reset pulse.
 
 X2    medium    A main reset cleared the held       The held snapshot has no reset and  ``test=snapshot_reset`` with
                 snapshot in its first cycle,        changes only at the edge that       the assertion
@@ -935,3 +935,22 @@ the fill and branch inputs idle, and takes the expected ``strict`` status
 bit from its first read, so a copy that never sets it would pass as release
 1.0. It sends no write that ends near either reset, and its main resets
 of 45 ns never open X4's window.
+
+The status by case, from Run 029, is given in the table below.
+
+====  ==========================================================================
+Case  Status
+====  ==========================================================================
+X1    passed (Run 029): ``test=alarm_reset`` counts one alarm for frames ending
+      at R0, R0+1 and R0+2 and none at R0+3, for four kinds of frame, on the
+      RTL of every configuration, in Verilator and the simulator; it fails at
+      R0+2 on the old crossing (``make crossing-bad``)
+X2    passed (Run 029): ``held_with_request`` holds in every run of both
+      benches on the RTL of every configuration, and fires at the first main
+      reset of ``test=snapshot_reset`` on the old crossing
+X3    passed (Run 029): the four-state check passed on the RTL and on the
+      final netlist of every layout, with the cases that the specification
+      allows
+X4    listed: reasoning alone; the sign-off's crossings check passed with the
+      new synchronizer named in every configuration
+====  ==========================================================================

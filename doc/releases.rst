@@ -83,7 +83,7 @@ Release 1.2 is commit ``b75096c`` (Run 018, ``runs/018_release_1_2.rst``).
 It adds a second grade of release 1.1's function at 1.333 GHz (750 ps),
 built afresh from release 1.1's sources with no RTL change on release 1.1's
 outline and pins, with SLVT on 143 cells (0.30%) where timing is short. The
-picture below shows the grade's routed layout (Run 017, ``make
+picture below shows the grade's routed layout (``make
 picture-grade``): the macro band along the north edge with the tag banks in
 the west and the bitmap banks in the east, the fill and hash logic in the
 south-west, the slot select guide under the bitmap banks, and the port pins
@@ -124,7 +124,7 @@ database. It adds 38 groups of 19 spares and 2 tie cells (722 spares, 1.54%
 of the placed logic cells), routes the tie nets on M2 to M4 with every other
 net held, and moves, removes or resizes no cell of release 1.1. Its timing,
 power, IR drop and clock tree equal release 1.1's. The picture below shows
-it with the wiring hidden (Run 021, ``make picture-spare``): the 38 spare
+it with the wiring hidden (``make picture-spare``): the 38 spare
 groups, in green, at a 42 um pitch in the south logic and in the macro
 channels and at twice that density over the ring node and crossing in the
 south-west. The spare base is signed off, and its release run passed.
@@ -205,3 +205,24 @@ same scale (``make picture`` and ``make picture-wide``).
 .. image:: layout_wide.png
    :width: 800
    :alt: routed layout of the wide-word derivative of release 1.5
+
+9 Release 1.6
+=============
+
+Release 1.6 mends two faults of the crossing between the ring node and the
+main domain in every configuration (Run 029, ``runs/029_ring_crossing.rst``;
+Cunene-FIC Design Review, section 11). A malformed frame for this node that
+ended in the last ordinary ring cycle before a ring reset took effect
+counted no protocol alarm, and a main reset cleared the held snapshot while
+the ring side could be taking it. The ports, registers, cycle figures,
+outlines and pins are unchanged. Every layout was built again from the
+mended RTL: releases 1.0.1 and 1.1, the grade and both derivatives as
+before, the spare base on the new release 1.1, and the metal revision as a
+metal-only change of the new spare base, whose delta was carried to the
+new base's net names. The compact derivative's spare plan counts the cells
+that its trial placement leaves in the macro band outside the macros, and
+gives 33 groups in place of 38; the wide-word derivative's gives 38 in
+place of 37. Six configurations gave ``SIGNOFF PASS`` and the metal
+revision ``SIGNOFF OPEN`` on the frozen M1 tool row, as before. Every
+picture in this history is drawn from the layouts of Run 029, with the
+``make picture`` targets that it names.

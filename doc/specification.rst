@@ -1497,14 +1497,16 @@ spares and two tie cells a group, a grid over the logic with points in a
 macro moved to the nearest channel, a grid at the pitch divided by the
 square root of 2 over the control registers, and a group at the middle of
 any logic cells still beyond 27 um. The spare base's 42 um grid gave 38
-groups (1.54% of the logic cells) on release 1.1's die; the same logic on
-the compact die needs as many groups, which a 35 um grid gives (control
-grid 24.7 um).
+groups (1.54% of the logic cells) on release 1.1's die. The compact die
+takes a 35 um grid (control grid 24.7 um), which gives 33 groups, 627
+spares or 1.35% of the logic cells (Run 029).
 
 The groups stand in the layout from the start (design review C3). A trial
 global placement without them (``PLACE_STAGE=trial``) gives the logic's
 places, ``scripts/spare_plan.py --early`` plans the groups over it with
-every row site free but the taps', and puts each group's cells on legal
+every row site free but the taps', counts each logic cell that the trial
+leaves inside the macro band at the nearest place outside the macros
+(``--outside-macros``), and puts each group's cells on legal
 sites in the rows nearest its place, at most 3.0 um of a row each. The
 real global placement then creates them as fixed cells after the macros
 and taps (``flow/spare_fixed.tcl``), with their tie nets in the netlist and
@@ -2001,7 +2003,7 @@ compact derivative (section 15.6), and the hand-off views are rebuilt from
 the derivative's layout. The trial placement of the spare plan leaves cells
 inside the macros that stand back to back, and the plan counts each such
 cell at the nearest place outside the macros. Its grid pitch is 32 um,
-which gives 37 groups, about 1.5% of the logic cells.
+which gives 38 groups, 722 spares or 1.51% of the logic cells (Run 029).
 
 16.10 Verification
 ------------------

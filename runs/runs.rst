@@ -49,6 +49,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
 027    2026-12-27 16:52  sign-off, wide  +86.7   0    +9.4     0         0 router, 0 deck        6,617.4   48,238
 028    2026-12-27 19:31  release, all    +86.7   0    +9.4     0         0 router, 0 deck        6,617.4   48,238
                          (wide)
+029    2026-12-28 05:15  sign-off, all   +85.3   0    +6.0     0         0 router, 0 deck        6,412.3   46,950
+                         (ring mend)
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -160,3 +162,10 @@ project check passed, in 123 minutes; the seven parts of ``make
 handoff-check``, the rehearsal, the mask comparison and the derivative's
 release run passed (``028_release_1_5.rst``). Its figures equal Runs 026
 and 027's.
+
+Run 029 is release 1.6, the ring crossing mend, in the working tree
+(``029_ring_crossing.rst``): all seven layouts were built again from the
+mended RTL, the metal revision's delta was carried to the new spare base,
+and six configurations gave ``SIGNOFF PASS`` with ``--record`` and the
+metal revision ``SIGNOFF OPEN`` on the frozen M1 tool row. Its row gives
+release 1.0.1's figures; those of every configuration are in the record.

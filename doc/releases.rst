@@ -209,9 +209,10 @@ same scale (``make picture`` and ``make picture-wide``).
 9 Release 1.6
 =============
 
-Release 1.6 mends two faults of the crossing between the ring node and the
-main domain in every configuration (Run 029, ``runs/029_ring_crossing.rst``;
-Cunene-FIC Design Review, section 11). A malformed frame for this node that
+Release 1.6 is commit ``818f635`` (Runs 029 and 030,
+``runs/029_ring_crossing.rst`` and ``runs/030_release_1_6.rst``). It mends
+two faults of the crossing between the ring node and the main domain in
+every configuration (Cunene-FIC Design Review, section 11). A malformed frame for this node that
 ended in the last ordinary ring cycle before a ring reset took effect
 counted no protocol alarm, and a main reset cleared the held snapshot while
 the ring side could be taking it. The ports, registers, cycle figures,
@@ -223,6 +224,8 @@ new base's net names. The compact derivative's spare plan counts the cells
 that its trial placement leaves in the macro band outside the macros, and
 gives 33 groups in place of 38; the wide-word derivative's gives 38 in
 place of 37. Six configurations gave ``SIGNOFF PASS`` and the metal
-revision ``SIGNOFF OPEN`` on the frozen M1 tool row, as before. Every
+revision ``SIGNOFF OPEN`` on the frozen M1 tool row, as before, and a
+clean checkout of ``818f635`` rebuilt every layout byte for byte (Run
+030). Every
 picture in this history is drawn from the layouts of Run 029, with the
 ``make picture`` targets that it names.

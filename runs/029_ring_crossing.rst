@@ -155,8 +155,7 @@ derivative's 27 and 111 (cases D5 and D6).
 4 Not Run
 =========
 
-``make signoff`` from a clean checkout and the release runs
-(``--release``) were not run for release 1.6, so the rebuild of these
-layouts from a clean checkout and the comparison of their figures with
-``runs/signoff.csv`` have not been seen. The record item of each sign-off
-run wrote its figures rather than comparing them.
+The record item of each sign-off run wrote its figures rather than
+comparing them; Run 030 rebuilt the layouts from a clean checkout and
+compared them. The release runs (``--release``) were not run for release
+1.6.

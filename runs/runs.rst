@@ -51,6 +51,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
                          (wide)
 029    2026-12-28 05:15  sign-off, all   +85.3   0    +6.0     0         0 router, 0 deck        6,412.3   46,950
                          (ring mend)
+030    2026-12-28 07:30  sign-off, all   +85.3   0    +6.0     0         0 router, 0 deck        6,412.3   46,950
+                         (clean)
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -169,3 +171,9 @@ mended RTL, the metal revision's delta was carried to the new spare base,
 and six configurations gave ``SIGNOFF PASS`` with ``--record`` and the
 metal revision ``SIGNOFF OPEN`` on the frozen M1 tool row. Its row gives
 release 1.0.1's figures; those of every configuration are in the record.
+
+Run 030 is release 1.6 from a clean checkout of ``818f635``
+(``030_release_1_6.rst``): the two build chains of ``make signoff`` rebuilt
+all seven layouts to Run 029's final DEFs byte for byte, and the sign-off
+of each configuration, without ``--record``, gave Run 029's verdicts with
+every record item passed.

@@ -349,10 +349,12 @@ Verdict data              ``*_pass``, ``*_id`` and ``*_tag``    unchanged
 ``ring_out``,             unchanged, the ring node forwards     low until ``ring_in_valid`` has
 ``ring_out_valid``        frames; a write in flight is dropped  been low for one cycle; a frame
                                                                 cut by the reset, or one that
-                                                                starts before the first 4
+                                                                starts at the first 3
                                                                 ``ring_clk`` edges after
                                                                 ``ring_rst_n`` rises, is
-                                                                discarded and not forwarded
+                                                                discarded and not forwarded,
+                                                                and one at the fourth may be
+                                                                taken
 Key, base, enable,        cleared; the table clear starts       unchanged; a write not yet applied
 ``strict``, counters                                            is lost
 ========================  ====================================  ====================================

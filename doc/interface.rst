@@ -210,8 +210,9 @@ decodes bytes, and holds ``ring_out_valid`` low, until it has seen
 therefore discarded whole. The node leaves a ring reset three ``ring_clk``
 cycles after ``ring_rst_n`` rises, so ``ring_in_valid`` must be low at the
 first 4 ``ring_clk`` edges after the rise, three for the synchronizer and
-one for a rise that meets a sampling edge. A frame that starts earlier is
-discarded whole and not forwarded.
+one for a rise that meets a sampling edge. A frame that starts at one of the
+first three edges is discarded whole and not forwarded, and one that starts
+at the fourth may be taken.
 
 5.2 Frame format
 ----------------

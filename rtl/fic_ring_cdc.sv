@@ -62,14 +62,18 @@ module fic_ring_cdc (
   logic [127:0] held_payload;
 
   // The ring node loads a command only while none is pending, so the held word
-  // stays still until the main side has acknowledged it
+  // stays still until the main side has acknowledged it. The request keeps its
+  // value through either reset alone, so a command loaded in the last ordinary
+  // ring cycle before a ring reset still reaches the main side. A frame end that
+  // the node decodes while the ring reset is applied is not taken. Only both
+  // resets together set the request to 0, while the main side follows it.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (ring_rst & main_in_reset) begin
       write_request <= 1'b0;
       held_group    <= '0;
       held_index    <= '0;
       held_payload  <= '0;
-    end else if (write_load) begin
+    end else if (write_load & ~ring_rst) begin
       write_request <= ~write_request;
       held_group    <= write_group;
       held_index    <= write_index;
@@ -83,13 +87,17 @@ module fic_ring_cdc (
   // Write command, main side
   // ==========================================================================
 
-  // In either reset the acknowledge follows the request, so a stale command is never run
+  // In the main reset the acknowledge follows the request, so a stale command is
+  // never run. With both resets it follows until either reset's view has ended on
+  // this side, which covers the request's return to 0. A ring reset alone
+  // acknowledges a command that is still waiting, a table write held for the
+  // table clear, without running it.
   always_ff @(posedge clk) begin
-    if (rst | ring_in_reset) begin
+    if (rst | (ring_in_reset & main_reset_echo)) begin
       write_ack     <= write_request_main;
       command_valid <= 1'b0;
     end else if (command_valid) begin
-      if (command_done) begin
+      if (command_done | ring_in_reset) begin
         write_ack     <= ~write_ack;
         command_valid <= 1'b0;
       end

@@ -1046,8 +1046,10 @@ WIDE_SDC_FILES  := $(SDC_FILES) $(WIDE_FUNC_SDC) $(WIDE_SHIFT_SDC)
 $(WIDE)/%: private BUILD := $(WIDE)
 $(WIDE)/%: private LOGS  := $(WIDE)/logs
 
+# The patched copy's marker holds only the patch's digest, so the sources
+# behind it are hashed here, or an RTL change would leave the copy stale.
 $(WIDE_STAMPS)/src.sha: $(STRICT_SRC)/patched FORCE
-	@$(STAMP) $@ $(STRICT_SRC)/patched $(WIDE_OWN_RTL) $(WIDE_OWN_MODELS)
+	@$(STAMP) $@ $(STRICT_PATCH) $(STRICT_SOURCES) $(WIDE_OWN_RTL) $(WIDE_OWN_MODELS)
 
 $(WIDE_SRC)/assembled: $(WIDE_STAMPS)/src.sha
 	rm -rf $(WIDE_SRC)
@@ -1664,8 +1666,9 @@ sim-crossing:
 	scripts/bench_runs.sh $(CROSSING_RUNS) build/sim/crossing_simulator_runs \
 	    $(CROSSING_SIMULATOR) $(RTL_FILES) $(MODEL_FILES) $(CROSSING_FILES)
 
-# Both runs of the crossing bench must fail on a copy of the RTL with the two
-# faults that it was written for put back
+# Every run of the crossing bench must fail on a copy of the RTL with the
+# three faults that it was written for put back, and the held table run on a
+# copy that keeps a held table write through a ring reset
 crossing-bad:
 	python3 tests/cases/crossing_bad.py --simulator "$(CROSSING_SIMULATOR)" --threads $(NUM_THREADS)
 

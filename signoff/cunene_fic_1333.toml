@@ -73,7 +73,7 @@ built     = "build/handoff_1333/lib/cunene_fic_*.lib"
 [[extra_bench]]
 top      = "ring_crossing_tb"
 files    = ["tb/ring_crossing_tb.sv"]
-plusargs = ["+test=alarm_reset", "+test=snapshot_reset"]
+plusargs = ["+test=alarm_reset", "+test=snapshot_reset", "+test=write_reset", "+test=held_table_reset"]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -78,7 +78,7 @@ built     = "build/handoff_compact/spare/cunene_fic_spare_report.txt"
 [[extra_bench]]
 top      = "ring_crossing_tb"
 files    = ["tb/ring_crossing_tb.sv"]
-plusargs = ["+test=alarm_reset", "+test=snapshot_reset"]
+plusargs = ["+test=alarm_reset", "+test=snapshot_reset", "+test=write_reset", "+test=held_table_reset"]
 
 # ------------------------------------------------------------------------------
 # Crossings

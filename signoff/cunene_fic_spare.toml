@@ -102,7 +102,7 @@ max    = 0
 [[extra_bench]]
 top      = "ring_crossing_tb"
 files    = ["tb/ring_crossing_tb.sv"]
-plusargs = ["+test=alarm_reset", "+test=snapshot_reset"]
+plusargs = ["+test=alarm_reset", "+test=snapshot_reset", "+test=write_reset", "+test=held_table_reset"]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -19,22 +19,35 @@ module ring_crossing_tb;
   localparam real SETTLE_NS      = 1000.0;
   localparam real POLL_LIMIT_NS  = 5000.0;
   localparam real WATCHDOG_NS    = 250000.0;
+  localparam real MAIN_PHASE_NS  = 0.4;
 
   localparam int GROUP_CONTROL = 0;
   localparam int GROUP_KEY     = 1;
   localparam int GROUP_BASE    = 2;
+  localparam int GROUP_BITMAP  = 4;
   localparam int GROUP_COUNTER = 5;
 
+  localparam int BR_ALARMS    = 1;
   localparam int PROTO_ALARMS = 2;
 
   localparam logic [7:0] STATUS_LOADED  = 8'h1F;
   localparam logic [7:0] STATUS_CLEARED = 8'h04;
+  localparam logic [7:0] STATUS_BASE    = 8'h08;
+  localparam logic [7:0] STATUS_PENDING = 8'h20;
   localparam logic [7:0] STATUS_IDLE    = 8'h00;
   localparam logic [7:0] STATUS_STRICT  = 8'h40;
   localparam logic [7:0] CONTROL_ENABLE = 8'h03;
   localparam logic [7:0] PLACEHOLDER    = 8'hA5;
 
   localparam int PHASES = 8;
+
+  localparam int BRANCH_LATENCY = 4;
+  localparam int VERDICT_LIMIT  = 16;
+
+  // Ring edges after E, the edge before the main reset falls
+  localparam int HELD_WRITE_END = 13;
+  localparam int HELD_RESET_AT  = 15;
+  localparam int HELD_PROBE_END = 19;
 
   // ==========================================================================
   // Ports and design
@@ -193,6 +206,14 @@ module ring_crossing_tb;
       0:       return "fill_alarms";
       1:       return "br_alarms";
       default: return "proto_alarms";
+    endcase
+  endfunction
+
+  function automatic string verdict_name(input logic pass);
+    case (pass)
+      1'b1:    return "pass";
+      1'b0:    return "abort";
+      default: return "unknown";
     endcase
   endfunction
 
@@ -392,6 +413,46 @@ module ring_crossing_tb;
   endtask
 
   // ==========================================================================
+  // Branch port
+  // ==========================================================================
+
+  // Driven at falling edges of clk, so the check is taken at the next rising
+  // edge once br_ready is high
+  task automatic branch_check(input string what, input logic [38:0] target, input logic [3:0] tag,
+                              output logic pass);
+    int waited;
+    int latency;
+
+    @(negedge clk);
+    waited = 0;
+    while (br_ready !== 1'b1 && waited < VERDICT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (br_ready !== 1'b1) stop_bench($sformatf("%s: br_ready %b, block not active", what, br_ready));
+    br_valid  = 1'b1;
+    br_target = target;
+    br_tag    = tag;
+    @(negedge clk);
+    br_valid  = 1'b0;
+
+    latency = 1;
+    while (br_verdict_valid !== 1'b1 && latency < VERDICT_LIMIT) begin
+      @(negedge clk);
+      latency++;
+    end
+    if (br_verdict_valid !== 1'b1) stop_bench($sformatf("%s: no branch verdict", what));
+    if (latency != BRANCH_LATENCY)
+      mismatch($sformatf("%s: branch verdict at L = %0d, expected %0d", what, latency, BRANCH_LATENCY));
+    if (br_verdict_tag !== tag)
+      mismatch($sformatf("%s: verdict tag %h, expected %h", what, br_verdict_tag, tag));
+    pass = br_verdict_pass;
+    if ($isunknown(pass)) mismatch($sformatf("%s: verdict pass %b", what, pass));
+    @(negedge clk);
+    if (br_verdict_valid !== 1'b0) mismatch($sformatf("%s: branch verdict valid for more than one cycle", what));
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -575,6 +636,161 @@ module ring_crossing_tb;
   endtask
 
   // ==========================================================================
+  // Test write_reset
+  // ==========================================================================
+
+  task automatic test_write_reset();
+    reading_t    prior;
+    reading_t    after;
+    reading_t    want;
+    frame_t      sent;
+    frame_t      passed;
+    logic [21:0] old_base;
+    logic [21:0] new_base;
+    longint      reset_edge;
+    bit          applied;
+    string       where;
+
+    wait_clear_done();
+
+    // R0 is the first edge to sample ring_rst_n low
+    for (int offset = 0; offset < 4; offset++) begin
+      old_base = 22'h0B_7E40 | 22'(offset);
+      new_base = 22'h34_81B0 | 22'(offset);
+      applied  = offset < 3;
+      where    = $sformatf("base write ending at R0+%0d", offset);
+
+      // Known base
+      ring_write(GROUP_BASE, 128'(old_base), 3);
+      #(SETTLE_NS);
+      take_reading(prior);
+      want        = '0;
+      want.status = STATUS_CLEARED | STATUS_BASE;
+      want.base   = {2'b00, old_base};
+      compare_reading({"before ", where}, prior, want);
+
+      // Base write and ring reset
+      sent = {header(1'b1, GROUP_BASE, 0, node_id), 8'h00, 8'h00,
+              new_base[7:0], new_base[15:8], 8'(new_base[21:16])};
+      reset_edge = ring_cycle + 10;
+      fork
+        drive_frame(sent, reset_edge + longint'(offset), passed);
+        ring_reset_from(reset_edge);
+      join
+      compare_passed(where, sent, passed, sent.size());
+
+      // Readback
+      ring_idle(1);
+      #(SETTLE_NS);
+      take_reading(after);
+      want.base = {2'b00, applied ? new_base : old_base};
+      compare_reading(where, after, want);
+      $display("%t  %s: sent %06h over %06h, read %06h, expected %06h, proto_alarms %0d", $realtime, where,
+               new_base, prior.base, after.base, want.base, after.counters[PROTO_ALARMS]);
+      cases_run++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Test held_table_reset
+  // ==========================================================================
+
+  // The bitmap write starts during the main reset and ends about 85 ns after
+  // rst_n rises, past the 60 ns in which it may be dropped, so it is held for
+  // the table clear. The ring reset takes effect about 90 ns before the clear
+  // ends at 0.889 ns.
+  task automatic test_held_table_reset();
+    reading_t    loaded;
+    frame_t      sent;
+    frame_t      passed;
+    frame_t      probe;
+    frame_t      probe_passed;
+    logic [23:0] value;
+    logic [63:0] key;
+    logic [63:0] word;
+    logic [21:0] base;
+    logic [10:0] word_index;
+    logic [38:0] target;
+    logic [5:0]  slot_bit [2];
+    logic        pass [2];
+    logic        want_pass [2];
+    longint      reset_edge;
+    int          aborts;
+    bit          with_ring;
+    string       where;
+    string       verdicts;
+
+    wait_clear_done();
+
+    for (int c = 0; c < 2; c++) begin
+      with_ring   = c == 0;
+      key         = 64'h3C6E_F372_A54F_F53A ^ 64'(c);
+      base        = 22'h1E_9B53 ^ 22'(c << 6);
+      word_index  = with_ring ? 11'h2B7 : 11'h54C;
+      word        = with_ring ? 64'h5A0F_C3E1_9624_B78D : 64'hA5F0_3C1E_69DB_4872;
+      slot_bit[0] = with_ring ? 6'd37 : 6'd42;
+      slot_bit[1] = with_ring ? 6'd42 : 6'd37;
+      where       = with_ring ? $sformatf("held bitmap write, ring reset at E+%0d", HELD_RESET_AT)
+                              : "held bitmap write, no ring reset";
+
+      // Main reset, bitmap write, then a ring reset or a status read
+      sent = {header(1'b1, GROUP_BITMAP, 0, node_id), 8'(word_index), 8'(word_index >> 8)};
+      for (int i = 0; i < 8; i++) sent.push_back(word[8*i +: 8]);
+      probe      = read_frame(GROUP_CONTROL, 0, 1);
+      reset_edge = ring_cycle + 10;
+      fork
+        main_reset_from(reset_edge, MAIN_PHASE_NS, 1'b0, 0.0);
+        begin
+          drive_frame(sent, reset_edge + longint'(HELD_WRITE_END), passed);
+          if (with_ring) begin
+            ring_reset_from(reset_edge + longint'(HELD_RESET_AT));
+          end else begin
+            drive_frame(probe, reset_edge + longint'(HELD_PROBE_END), probe_passed);
+            value = read_value({where, ": status read"}, probe, probe_passed);
+            if ((value[7:0] & STATUS_PENDING) !== STATUS_PENDING)
+              mismatch($sformatf("%s: status %h during the clear, expected bit 5 set", where, value[7:0]));
+          end
+        end
+      join
+      compare_passed(where, sent, passed, sent.size());
+
+      // Load and enable after the clear
+      ring_idle(6);
+      wait_clear_done();
+      ring_write(GROUP_KEY, 128'(key), 8);
+      ring_write(GROUP_BASE, 128'(base), 3);
+      ring_write(GROUP_CONTROL, 128'(CONTROL_ENABLE), 1);
+      #(SETTLE_NS);
+      check_loaded({where, ", after the load"}, base, 0, loaded);
+
+      // A set and a clear bit of the word, in the window
+      aborts = 0;
+      for (int b = 0; b < 2; b++) begin
+        want_pass[b] = !with_ring && word[slot_bit[b]];
+        target       = {base, word_index, slot_bit[b]};
+        branch_check($sformatf("%s, slot %05h", where, target[16:0]), target, 4'(2 * c + b + 1), pass[b]);
+        if (pass[b] !== want_pass[b])
+          mismatch($sformatf("%s: slot %05h verdict pass %b, expected %b", where, target[16:0], pass[b],
+                             want_pass[b]));
+        if (!want_pass[b]) aborts++;
+      end
+
+      // Alarm counters
+      #(SETTLE_NS);
+      ring_read(GROUP_COUNTER, BR_ALARMS, 2, value);
+      if (value[15:0] !== 16'(aborts))
+        mismatch($sformatf("%s: br_alarms %0d, expected %0d", where, value[15:0], aborts));
+      verdicts = "";
+      for (int b = 0; b < 2; b++)
+        verdicts = {verdicts, $sformatf(", slot %05h %s, expected %s", {word_index, slot_bit[b]},
+                                        verdict_name(pass[b]), verdict_name(want_pass[b]))};
+      $display("%t  %s: word %03h = %016h%s, br_alarms %0d, expected %0d", $realtime, where, word_index, word,
+               verdicts, value[15:0], aborts);
+      cases_run++;
+    end
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -596,9 +812,11 @@ module ring_crossing_tb;
 
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "alarm_reset":    node_id = 2;
-      "snapshot_reset": node_id = 1;
-      default:          node_id = 0;
+      "alarm_reset":      node_id = 2;
+      "snapshot_reset":   node_id = 1;
+      "write_reset":      node_id = 3;
+      "held_table_reset": node_id = 0;
+      default:            node_id = 0;
     endcase
     ring_node_id = 2'(node_id);
 
@@ -612,9 +830,11 @@ module ring_crossing_tb;
     power_up();
     if (clk_low_ns <= 0.0) stop_bench($sformatf("clock period %f ns is not usable", period_ns));
     case (test_name)
-      "alarm_reset":    test_alarm_reset();
-      "snapshot_reset": test_snapshot_reset();
-      default:          stop_bench({"unknown test '", test_name, "'"});
+      "alarm_reset":      test_alarm_reset();
+      "snapshot_reset":   test_snapshot_reset();
+      "write_reset":      test_write_reset();
+      "held_table_reset": test_held_table_reset();
+      default:            stop_bench({"unknown test '", test_name, "'"});
     endcase
     finish_bench();
   end

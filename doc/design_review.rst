@@ -954,3 +954,66 @@ X3    passed (Run 029): the four-state check passed on the RTL and on the
 X4    listed: reasoning alone; the sign-off's crossings check passed with the
       new synchronizer named in every configuration
 ====  ==========================================================================
+
+12 The Ring Crossing Writes, After Release 1.6
+==============================================
+
+Case X5 is a fault of the write handshake of the crossing, found after
+release 1.6 in ``fic_ring_cdc``, which every configuration carries. It is
+mended in the RTL of release 1.0.1, to which the strict-window patch and
+the identity patch apply unchanged. Cases X6 to X8 were found while the
+mend was designed. The cases are given in the table below.
+
+====  ========  ==================================  ==================================  ==============================
+Case  Severity  Failing case                        Fix, or reason for none             Covered by
+====  ========  ==================================  ==================================  ==============================
+X5    medium    A write whose frame ends at R0+2    The write request and the held      ``test=write_reset`` of the
+                is lost. The request toggles at     command keep their values through   crossing bench at R0 to R0+3;
+                that edge and the ring reset        either reset alone, and a ring      ``make crossing-bad``
+                returns it at the next, while the   reset alone no longer makes the
+                main side followed the request      main side follow the request
+                during a ring reset. Both changes   (Cunene-FIC Specification,
+                cross separate synchronizers.       section 5.4).
+
+X6    medium    With the request kept, a table      A ring reset alone makes the main   ``test=held_table_reset``; it
+                write held for the table clear      side acknowledge a command that     fails on the second copy of
+                would survive a ring reset, which   still waits, without running it.   ``make crossing-bad``
+                Cunene-FIC Interface, section 8.2,
+                excludes.
+
+X7    medium    With the request kept, a frame end  The request is not loaded while     the locked bench's
+                that the node decodes at R0+3,      the ring reset is applied.          ``test=cdc`` and ``test=ring``
+                while the ring reset is already                                         failed on a first version of
+                applied, would be loaded.                                               the mend; ``test=write_reset``
+                                                                                        at R0+3
+
+X8    low       Only both resets together clear     The main side follows the request   reasoning alone; the four-state
+                the request. If they overlap in     with both resets until either       check and the random-start
+                the ring domain for one ring cycle  reset's view has ended. A one-      runs use the bench's power-up,
+                only, at the end of the main        cycle overlap can still let the     whose resets overlap for many
+                reset's view, the clear can reach   clear through, which runs a         cycles
+                the main side after it stops        control write of zero that changes
+                following. With no overlap the      nothing, since the held command is
+                request keeps its power-up value,   cleared at the same edge.
+                which the main side followed.
+====  ========  ==================================  ==================================  ==============================
+
+The status by case is given in the table below. The layouts have not been
+built from the mended RTL and signed off (README, section 2).
+
+====  ==========================================================================
+Case  Status
+====  ==========================================================================
+X5    passed on the RTL of release 1.0.1, of release 1.1, of the metal
+      revision and of the wide-word derivative, in Verilator at 0.889 and
+      0.750 ns, and in ``make sim`` (Verilator and the simulator) on release
+      1.0.1's RTL; fails at R0+2 on the old crossing
+X6    passed on the same RTL; fails on the copy that keeps a held write
+X7    passed: the locked bench's twelve runs pass on the mended RTL
+X8    listed: reasoning alone
+====  ==========================================================================
+
+``test=write_reset`` runs one ``clk`` phase for each end edge, and the
+fault depended on two synchronizers resolving on the same ``clk`` edge, so
+no phase sweep is made. ``test=held_table_reset`` runs one timing, at
+0.889 ns in ``make sim`` and at both periods in the sign-off's extra bench.

@@ -355,8 +355,12 @@ Verdict data              ``*_pass``, ``*_id`` and ``*_tag``    unchanged
                                                                 discarded and not forwarded,
                                                                 and one at the fourth may be
                                                                 taken
-Key, base, enable,        cleared; the table clear starts       unchanged; a write not yet applied
-``strict``, counters                                            is lost
+Key, base, enable,        cleared; the table clear starts       unchanged; a write whose frame
+``strict``, counters                                            ends by the third ``ring_clk``
+                                                                edge that samples ``ring_rst_n``
+                                                                low is applied, and a table
+                                                                write held for the table clear
+                                                                is lost
 ========================  ====================================  ====================================
 
 After a main reset the fetch unit must start with a first beat (section 5).

@@ -494,10 +494,14 @@ A main reset (``rst_n`` alone) does the following:
 After a main reset, the source must start with a first beat. The beats left
 over from a line cut by the reset must not be sent.
 
-A ring reset (``ring_rst_n`` alone) clears the ring node, its read buffer,
-its held command and its side of both handshakes. A write not yet applied
-is lost. Fills and branch checks go on unaffected, and no main-domain
-register changes, so ``strict`` keeps its value.
+A ring reset (``ring_rst_n`` alone) clears the ring node, its read buffer
+and its side of the snapshot handshake. Counting R0 as the first
+``ring_clk`` edge that samples ``ring_rst_n`` low, a write whose frame ends
+at R0+2 or earlier is applied as at any other time, and a frame that ends
+later is cut by the reset and discarded whole. A table write that is still
+held for the table clear (section 5.5) is lost. Fills and branch checks go
+on unaffected, and the key, the window base, the enable, ``strict`` and the
+counters keep their values.
 
 The ring node is reset by ``ring_rst_n`` alone, so it goes on forwarding
 and decoding frames through a main reset, and a write frame for this node

@@ -268,10 +268,21 @@ through a ``fic_reset_sync`` in its own domain: two synchronizer flops give
 synchronous active-high reset, because no ASAP7 scan flop has an
 asynchronous reset. The ready output registers are reset by ``rst_early``,
 so ``fill_ready`` and ``br_ready`` are low before the logic behind them
-enters reset. Each domain sees the other's reset through a ``fic_sync`` and
-clears its half of both handshakes.
+enters reset. Each domain sees the other's reset through a ``fic_sync``, and
+either reset clears both halves of the snapshot handshake.
 
-Two registers that the other domain reads are kept through a reset. The
+Some registers that the other domain reads are kept through a reset. The
+write request and the held command keep their values through either reset
+alone, so a command that the ring node loads in the last ordinary ring cycle
+before a ring reset still reaches the main domain, whichever synchronizer
+resolves first. A frame end that the node decodes while the ring reset is
+already applied is not loaded. Both resets together, as the ring domain
+sees them, set the request and the held command to 0. The main side's
+acknowledge follows the request during ``rst``, and with both resets until
+either reset's view has ended in the main domain, so a stale command is
+never run. A ring reset alone makes the main side acknowledge a command
+that is still waiting, a table write held for the table clear, without
+running it. The
 protocol alarm toggle of the ring node keeps its value through a ring reset
 and does not change on a frame end while the ring reset is applied. The
 main reset, as the ring domain sees it, sets the toggle to 0, and the main
@@ -814,8 +825,25 @@ main resets at 8 phases against ``ring_clk``, with and without a ring
 reset, after loading the block and counting alarms, and checks every read
 during and after each reset. A main reset cannot tear a read in a
 simulation of the RTL, so that run rests on the assertion
-``held_with_request``. Both runs fail on a copy of the RTL with the two
-faults that the crossing had before release 1.6 (``make crossing-bad``).
+``held_with_request``. Its run ``test=write_reset`` ends a window base write
+for this node at each of the same 4 edges, over a base that was written and
+read back before it, and checks 1 µs later that the first three write the
+new base and the fourth leaves the old one, with no protocol alarm. Its run
+``test=held_table_reset`` ends a bitmap write about 85 ns after a main reset
+rises, so that the write is held for the table clear, and a ring reset is
+first sampled 2 ``ring_clk`` edges after the frame ends. After the clear the
+block is loaded and enabled, and a branch check at a slot that the write
+sets must abort and count a branch alarm, while without the ring reset the
+same check passes.
+
+Every run fails on a copy of the RTL with the three faults that the
+crossing had before its mends (``make crossing-bad``): the two mended in
+release 1.6 and the loss of a write whose frame ends at the third of the 4
+edges. That copy also loses the held table write, so
+``test=held_table_reset`` fails there only on the assertion
+``held_with_request``. The same case therefore applies a second copy, in
+which a ring reset no longer drops a command that waits for the clear, and
+``test=held_table_reset`` fails on it with the branch check passing.
 
 A run that prints ``fill_latency`` or ``branch_latency`` measures it
 only on requests without contention. All twelve runs passed in the

@@ -969,15 +969,15 @@ Case  Severity  Failing case                        Fix, or reason for none     
 ====  ========  ==================================  ==================================  ==============================
 X5    medium    A write whose frame ends at R0+2    The write request and the held      ``test=write_reset`` of the
                 is lost. The request toggles at     command keep their values through   crossing bench at R0 to R0+3;
-                that edge and the ring reset        either reset alone, and a ring      ``make crossing-bad``
-                returns it at the next, while the   reset alone no longer makes the
-                main side followed the request      main side follow the request
+                that edge and the ring reset        a ring reset, and a ring reset      ``make crossing-bad``
+                returns it at the next, while the   alone no longer makes the main
+                main side followed the request      side follow the request
                 during a ring reset. Both changes   (Cunene-FIC Specification,
                 cross separate synchronizers.       section 5.4).
 
 X6    medium    With the request kept, a table      A ring reset alone makes the main   ``test=held_table_reset``; it
                 write held for the table clear      side acknowledge a command that     fails on the second copy of
-                would survive a ring reset, which   still waits, without running it.   ``make crossing-bad``
+                would survive a ring reset, which   still waits, without running it.    ``make crossing-bad``
                 Cunene-FIC Interface, section 8.2,
                 excludes.
 
@@ -987,15 +987,18 @@ X7    medium    With the request kept, a frame end  The request is not loaded wh
                 applied, would be loaded.                                               the mend; ``test=write_reset``
                                                                                         at R0+3
 
-X8    low       Only both resets together clear     The main side follows the request   reasoning alone; the four-state
-                the request. If they overlap in     with both resets until either       check and the random-start
-                the ring domain for one ring cycle  reset's view has ended. A one-      runs use the bench's power-up,
-                only, at the end of the main        cycle overlap can still let the     whose resets overlap for many
-                reset's view, the clear can reach   clear through, which runs a         cycles
-                the main side after it stops        control write of zero that changes
-                following. With no overlap the      nothing, since the held command is
-                request keeps its power-up value,   cleared at the same edge.
-                which the main side followed.
+X8    medium    Cleared only when both resets       The main reset, as the ring domain  the four-state check on the
+                overlapped, the request stayed      sees it, clears the request, and    RTL and on a placed netlist,
+                unknown at power-up when the        the main side follows it until      whose cases apply the resets
+                resets come one after the other,    that view has come back through     one after the other; the
+                which Cunene-FIC Interface,         ``u_reset_echo``. The ring side     locked bench's ``test=cdc``
+                section 8.2, allows. A first        hides the pending state while the   and the crossing bench's
+                version of the mend failed the      view lasts, because the             ``test=snapshot_reset``
+                four-state check on the grade's     acknowledge follows some cycles
+                placed netlist, with                later.
+                ``fill_ready`` and ``br_ready``
+                unknown.
+
 ====  ========  ==================================  ==================================  ==============================
 
 The status by case is given in the table below. The layouts have not been
@@ -1010,7 +1013,9 @@ X5    passed on the RTL of release 1.0.1, of release 1.1, of the metal
       1.0.1's RTL; fails at R0+2 on the old crossing
 X6    passed on the same RTL; fails on the copy that keeps a held write
 X7    passed: the locked bench's twelve runs pass on the mended RTL
-X8    listed: reasoning alone
+X8    passed: the four-state check passed on the RTL of release 1.0.1 and on
+      its placed netlist, all five cases; the netlists of the other
+      configurations have not been checked
 ====  ==========================================================================
 
 ``test=write_reset`` runs one ``clk`` phase for each end edge, and the

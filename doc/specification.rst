@@ -272,17 +272,17 @@ enters reset. Each domain sees the other's reset through a ``fic_sync``, and
 either reset clears both halves of the snapshot handshake.
 
 Some registers that the other domain reads are kept through a reset. The
-write request and the held command keep their values through either reset
-alone, so a command that the ring node loads in the last ordinary ring cycle
+write request and the held command keep their values through a ring reset,
+so a command that the ring node loads in the last ordinary ring cycle
 before a ring reset still reaches the main domain, whichever synchronizer
 resolves first. A frame end that the node decodes while the ring reset is
-already applied is not loaded. Both resets together, as the ring domain
-sees them, set the request and the held command to 0. The main side's
-acknowledge follows the request during ``rst``, and with both resets until
-either reset's view has ended in the main domain, so a stale command is
-never run. A ring reset alone makes the main side acknowledge a command
-that is still waiting, a table write held for the table clear, without
-running it. The
+already applied is not loaded. The main reset, as the ring domain sees it,
+sets the request and the held command to 0 and hides the pending state
+(status bit 5) while it lasts. The main side's acknowledge follows the
+request until that view of the main reset has ended and come back through
+``u_reset_echo``, so the request's return to 0 is never run as a command. A
+ring reset alone makes the main side acknowledge a command that is still
+waiting, a table write held for the table clear, without running it. The
 protocol alarm toggle of the ring node keeps its value through a ring reset
 and does not change on a frame end while the ring reset is applied. The
 main reset, as the ring domain sees it, sets the toggle to 0, and the main

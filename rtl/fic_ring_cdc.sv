@@ -63,12 +63,13 @@ module fic_ring_cdc (
 
   // The ring node loads a command only while none is pending, so the held word
   // stays still until the main side has acknowledged it. The request keeps its
-  // value through either reset alone, so a command loaded in the last ordinary
-  // ring cycle before a ring reset still reaches the main side. A frame end that
-  // the node decodes while the ring reset is applied is not taken. Only both
-  // resets together set the request to 0, while the main side follows it.
+  // value through a ring reset, so a command loaded in the last ordinary ring
+  // cycle before the reset still reaches the main side. A frame end that the
+  // node decodes while the ring reset is applied is not taken. The main reset,
+  // as this side sees it, sets the request to 0 while the main side follows it,
+  // and hides the pending state until the acknowledge has followed.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst & main_in_reset) begin
+    if (main_in_reset) begin
       write_request <= 1'b0;
       held_group    <= '0;
       held_index    <= '0;
@@ -81,19 +82,18 @@ module fic_ring_cdc (
     end
   end
 
-  assign write_pending = write_request != write_ack_ring;
+  assign write_pending = (write_request != write_ack_ring) & ~main_in_reset;
 
   // ==========================================================================
   // Write command, main side
   // ==========================================================================
 
-  // In the main reset the acknowledge follows the request, so a stale command is
-  // never run. With both resets it follows until either reset's view has ended on
-  // this side, which covers the request's return to 0. A ring reset alone
-  // acknowledges a command that is still waiting, a table write held for the
-  // table clear, without running it.
+  // In the main reset, and until the ring side's view of it has ended and come
+  // back, the acknowledge follows the request, so the request's return to 0 is
+  // never run as a command. A ring reset acknowledges a command that is still
+  // waiting, a table write held for the table clear, without running it.
   always_ff @(posedge clk) begin
-    if (rst | (ring_in_reset & main_reset_echo)) begin
+    if (rst | main_reset_echo) begin
       write_ack     <= write_request_main;
       command_valid <= 1'b0;
     end else if (command_valid) begin

@@ -105,8 +105,13 @@ place:     $(BUILD)/3_place_detail.def
 # Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
 
-# The routed database that is finished: 5_route, or 5_2_eco after an ECO round.
-FINAL_FROM ?= 5_route
+# The routed database that is finished: 5_2_eco after an ECO round, or
+# 5_route. Hold at the SRAM inputs at FF bounds the SRAM clock latency that
+# the spare base on this layout tolerates: finished from 5_route, the tag
+# banks tolerated 7 ps at FF, under the floor of 14 ps, so the ECO repairs
+# hold at the SRAM clock pins with 16 ps more, as the derivatives' do.
+FINAL_FROM  ?= 5_2_eco
+RELEASE_ECO ?= ECO_SRAM_HOLD_UNCERTAINTY=24
 
 CTS_SCRIPTS    := flow/cts.tcl flow/vt.tcl flow/modes.tcl
 ROUTE_SCRIPTS  := flow/route.tcl flow/vt.tcl flow/modes.tcl
@@ -128,10 +133,10 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(STAMPS)/route.sha
 	$(call route,flow/route.tcl,5_route,$(ROUTE_VARIABLES))
 
 $(STAMPS)/eco.sha: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "$(ECO_VARIABLES)" $< $(ECO_SCRIPTS) $(SDC_FILES) tools/make.mk
+	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "$(ECO_VARIABLES) $(RELEASE_ECO)" $< $(ECO_SCRIPTS) $(SDC_FILES) tools/make.mk
 
 $(BUILD)/5_2_eco.odb $(BUILD)/5_2_eco.def &: $(STAMPS)/eco.sha
-	$(call route,flow/eco.tcl,5_2_eco,$(ECO_VARIABLES))
+	$(call route,flow/eco.tcl,5_2_eco,$(ECO_VARIABLES) $(RELEASE_ECO))
 
 $(STAMPS)/final.sha: $(BUILD)/$(FINAL_FROM).odb FORCE
 	@$(STAMP) $@ --text "$(ROUTER_VERSION)" --text "FINAL_FROM=$(FINAL_FROM)" $< $(FINAL_SCRIPTS) tools/make.mk

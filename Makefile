@@ -424,6 +424,7 @@ early-grade: $(GRADE)/3_place_detail.def
 	signoff run $(GRADE_CONFIG) --early $< --out $(SIGNOFF)/early_grade
 
 handoff-grade: $(GRADE)/6_final.gds
+	$(call fresh_views,$(GRADE_HANDOFF),$(GRADE))
 	$(MAKE) --no-print-directory $(GRADE_HELD) handoff $(GRADE_HANDOFF_SETTINGS)
 
 picture-grade: private LOGS := $(GRADE)/logs
@@ -564,6 +565,7 @@ spare-report-bad: $(STRICT)/6_final.def
 	python3 tests/cases/spare_report_bad.py $(STRICT)/6_final.def --out $(SPARE)/report_bad
 
 handoff-spare: $(SPARE)/6_final.gds
+	$(call fresh_views,$(SPARE_HANDOFF),$(SPARE))
 	$(MAKE) --no-print-directory $(SPARE_HELD) handoff $(SPARE_REPORT) $(SPARE_HANDOFF_SETTINGS)
 
 handoff-check-spare:
@@ -758,6 +760,7 @@ $(IDENT_SPARE_REPORT): $(IDENT)/6_final.def scripts/spare_report.py
 	python3 scripts/spare_report.py $< --report $@
 
 handoff-ident: $(IDENT)/6_final.gds
+	$(call fresh_views,$(IDENT_HANDOFF),$(IDENT))
 	$(MAKE) --no-print-directory $(IDENT_HELD) handoff $(IDENT_METAL_REPORT) $(IDENT_MASK_REPORT) $(IDENT_SPARE_REPORT) \
 	    $(IDENT_HANDOFF_SETTINGS)
 
@@ -1005,6 +1008,7 @@ early-compact: $(COMPACT)/3_place_detail.def
 	signoff run $(COMPACT_CONFIG) --early $< --out $(SIGNOFF)/early_compact
 
 handoff-compact: $(COMPACT)/6_final.gds
+	$(call fresh_views,$(COMPACT_HANDOFF),$(COMPACT))
 	$(MAKE) --no-print-directory $(COMPACT_HELD) handoff $(COMPACT_SPARE_REPORT) $(COMPACT_HANDOFF_SETTINGS)
 
 handoff-check-compact:
@@ -1289,6 +1293,7 @@ signoff-wide: $(WIDE)/6_final.gds
 	signoff run $(WIDE_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF)/wide
 
 handoff-wide: $(WIDE)/6_final.gds
+	$(call fresh_views,$(WIDE_HANDOFF),$(WIDE))
 	$(MAKE) --no-print-directory $(WIDE_HELD) handoff $(WIDE_SPARE_REPORT) $(WIDE_HANDOFF_SETTINGS)
 
 # The views against the derivative's own sign-off, and its abstract's pin
@@ -1488,6 +1493,17 @@ HANDOFF_REPORTS  = $(CLOCK_GROUPS_REPORT) $(SRAM_LATENCY_REPORT)
 
 # Each set of views keeps the logs of its sessions beside it.
 $(HANDOFF)/%: private LOGS := $(HANDOFF)/logs
+
+# A configuration's views are made in a sub-make that holds its layout, and
+# such a make remakes nothing on account of a changed layout. The views'
+# folder is therefore emptied when the layout's content differs from the
+# one its views were made from: $(call fresh_views,HANDOFF,LAYOUT_FOLDER)
+define fresh_views
+	@sum=$$(cat $(2)/6_final.def $(2)/6_final.v $(2)/6_final.gds | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(2)/stamps/views.sha 2>/dev/null)" != "$$sum" ]; then \
+	    rm -rf $(1); mkdir -p $(2)/stamps; echo $$sum > $(2)/stamps/views.sha; \
+	    echo "Views of $(2) are made afresh in $(1)"; fi
+endef
 
 # OpenROAD session of the hand-off: $(call handoff_session,LOG,VARIABLES)
 define handoff_session

@@ -7,7 +7,7 @@
 #
 # These names are those of release 1.3's spare base. No target reads this
 # file now: it runs at commit e0d3d6a, where it is eco/ident.delta, and
-# ident.delta holds the delta on the spare base of release 1.6.
+# ident.delta holds the delta on the spare base of release 1.7.
 
 # ------------------------------------------------------------------------------
 # Group 6 decode

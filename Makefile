@@ -304,7 +304,11 @@ GRADE_SETTINGS   = FLOW_SDC=$(abspath $(GRADE_FUNC_SDC)) FLOW_SHIFT_SDC=$(abspat
                    ROUTER_REPAIR_SETTINGS=$(abspath $(ROUTER_REPAIR_SETTINGS))
 GRADE_CTS       ?=
 GRADE_ROUTE     ?=
-GRADE_ECO       ?=
+# Hold at the SRAM inputs at FF bounds the SRAM clock latency tolerated:
+# with the constraints' 8 ps alone the grade's tag banks tolerated 10 ps and
+# its bitmap banks 8 ps, under the floors of 14 and 10 ps, so the ECO repairs
+# hold at the SRAM clock pins with 16 ps more, as release 1.0's does.
+GRADE_ECO       ?= ECO_SRAM_HOLD_UNCERTAINTY=24
 GRADE_FINAL_FROM ?= 5_2_eco
 
 $(GRADE)/%: private BUILD := $(GRADE)

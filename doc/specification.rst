@@ -1156,7 +1156,14 @@ south edge, where the branch verdict registers stay at their pins
 (``FLOW_SLOT_GUIDE``). Hold repair after the tree, after global routing and
 in the ECO stage also reads the shift constraints (``FLOW_SHIFT_SDC``),
 because the chains stitched by location have flop-to-flop links with no
-logic between them (case G4).
+logic between them (case G4). The ECO stage then repairs hold once more
+with 24 ps of hold uncertainty at the 16 SRAM clock pins alone
+(``ECO_SRAM_HOLD_UNCERTAINTY``), as the compact derivative's does (section
+15.6): with the constraints' 8 ps alone, the grade built from the mended
+crossing of section 5.4 tolerated 10 ps of tag bank and 8 ps of bitmap bank
+SRAM clock latency at FF, under the floors of 14 and 10 ps. Release 1.0's
+flow finishes from an ECO stage with the same setting, because release 1.1
+and the spare base keep its tree and the spare base's floors bind there.
 
 The first synthesis at 750 ps gave 41,484 cells with 5,736 registers and
 the 16 macros (41,468 standard cells in the sign-off's count; release 1.1

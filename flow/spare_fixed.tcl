@@ -67,3 +67,46 @@ foreach net [$spare_block getNets] {
 }
 global_connect
 puts "Spare groups fixed before global placement: [llength $spare_groups] groups, [llength $spare_insts] cells"
+
+# Control registers within reach of the spares. The spare report wants each
+# control register within 21 um of a spare of every type. The ring node's
+# and the crossing's registers are held in the ring guide. The configuration
+# and verdict registers are held in a region of one 8 um square round each
+# group's centre, so that no point of it lies more than 6 um from that
+# centre. The placer closes a region to every other cell, so the squares
+# are kept small: at 24 um they left the other cells 340 um2 short of rows. The plan
+# places its groups from a trial placement, which predicts a register's
+# place only roughly: one configuration register moved 42 um between the
+# trial and the final placement and ended 21.2 um from the nearest XOR2.
+set spare_dbu  [$spare_block getDbUnitsPerMicron]
+set spare_half [expr {4 * $spare_dbu}]
+set spare_core [$spare_block getCoreArea]
+set spare_sums [dict create]
+foreach cell $spare_cells {
+    lassign $cell name master_name x y orient
+    if {![regexp {^spare_(g\d+)_} $name -> group]} { error "spare: cell $name names no group" }
+    dict update spare_sums $group sum {
+        if {![info exists sum]} { set sum {0 0 0} }
+        lassign $sum sx sy count
+        set sum [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+    }
+}
+set spare_reach [odb::dbRegion_create $spare_block spare_reach]
+$spare_reach setRegionType INCLUSIVE
+dict for {group sum} $spare_sums {
+    lassign $sum sx sy count
+    set cx [expr {round(double($sx) / $count)}]
+    set cy [expr {round(double($sy) / $count)}]
+    odb::dbBox_create $spare_reach \
+        [expr {max([$spare_core xMin], $cx - $spare_half)}] [expr {max([$spare_core yMin], $cy - $spare_half)}] \
+        [expr {min([$spare_core xMax], $cx + $spare_half)}] [expr {min([$spare_core yMax], $cy + $spare_half)}]
+}
+set spare_held 0
+foreach inst [$spare_block getInsts] {
+    if {![regexp {^(u_cfg|u_verdict_tracker)\.} [$inst getName]]} continue
+    if {![[$inst getMaster] isSequential] || [$inst getRegion] ne "NULL"} continue
+    $spare_reach addInst $inst
+    incr spare_held
+}
+if {!$spare_held} { error "spare: no configuration or verdict register found for the spare reach region" }
+puts "Control registers held within reach of the spares: $spare_held, in [dict size $spare_sums] squares"

@@ -1549,7 +1549,15 @@ every cell and tie net dont_touch, so that placement, the tree, hold repair
 and routing see them, and the tie nets are routed with the rest. The spare
 flops' D, SI, SE and CLK are tied low and QN is open: the scan stitch
 leaves them out, and the placement's hard checks allow unclocked registers
-only where each is a spare flop. The spare report is a hand-off view
+only where each is a spare flop. The same script holds the configuration
+and verdict registers in an inclusive region of one 8 um square round each
+group's centre, so that each lies within about 6 um of a group whatever
+the trial predicted; the ring node's and the crossing's registers stay in
+the ring guide. The trial's place of a register is only a guide: one
+configuration register moved 42 um between the trial and the final
+placement and ended 21.2 um from the nearest XOR2, over the 21 um limit,
+before the region was added. The placer closes a region to every other
+cell, so the squares are kept small. The spare report is a hand-off view
 (``views/compact/cunene_fic_spare_report.txt``).
 
 15.6 Implementation

@@ -533,8 +533,8 @@ $(SPARE_REPORT): $(SPARE)/6_final.def scripts/spare_report.py
 
 spare-report: $(SPARE_REPORT)
 
-# The tree of release 1.1 at SS (Run 029), to 2 ps
-SPARE_CLOCK_MATCH := SS 248.0 46.5 2.0
+# The tree of release 1.1 at SS (Run 031), to 2 ps
+SPARE_CLOCK_MATCH := SS 250.1 42.5 2.0
 
 clock-report-spare: private BUILD := $(SPARE)
 clock-report-spare: $(SPARE)/6_final.def

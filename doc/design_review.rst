@@ -1001,8 +1001,8 @@ X8    medium    Cleared only when both resets       The main reset, as the ring 
 
 ====  ========  ==================================  ==================================  ==============================
 
-The status by case is given in the table below. The layouts have not been
-built from the mended RTL and signed off (README, section 2).
+The status by case is given in the table below. All seven layouts were
+built from the mended RTL and signed off in Run 031 (release 1.7).
 
 ====  ==========================================================================
 Case  Status
@@ -1010,13 +1010,28 @@ Case  Status
 X5    passed on the RTL of release 1.0.1, of release 1.1, of the metal
       revision and of the wide-word derivative, in Verilator at 0.889 and
       0.750 ns, and in ``make sim`` (Verilator and the simulator) on release
-      1.0.1's RTL; fails at R0+2 on the old crossing
-X6    passed on the same RTL; fails on the copy that keeps a held write
-X7    passed: the locked bench's twelve runs pass on the mended RTL
+      1.0.1's RTL; fails at R0+2 on the old crossing. Run 031: the crossing
+      bench's four runs, ``test=write_reset`` among them, passed as the
+      extra bench of all seven sign-off runs
+X6    passed on the same RTL; fails on the copy that keeps a held write.
+      Run 031: ``test=held_table_reset`` passed in all seven sign-off runs
+X7    passed: the locked bench's twelve runs pass on the mended RTL, and in
+      all seven sign-off runs of Run 031
 X8    passed: the four-state check passed on the RTL of release 1.0.1 and on
-      its placed netlist, all five cases; the netlists of the other
-      configurations have not been checked
+      its placed netlist, all five cases; in Run 031 it passed on the final
+      netlist of each of the seven layouts (``make signoff-checks``), with
+      the cases outside the specification reported and not judged
 ====  ==========================================================================
+
+The draws of Run 031 differ from release 1.6's, because the mend changed
+the RTL that they are drawn from. Each draw now holds case D5's mutant,
+``~ext_product`` stuck at 1 in the hash lane's ``term_valid`` (mutant 30 of
+the release draws and 25 of the wide-word derivative's), and it survives
+for the reason given under D5: the shared lane takes an external product
+only while the key powers are expanded, before any line is hashed, and
+each line's first term restarts the accumulator. The locked bench is held,
+so no run was added for it. Case M1's mutant survives as before, and the
+wide-word derivative's mutant 110 is case D6's.
 
 ``test=write_reset`` runs one ``clk`` phase for each end edge, and the
 fault depended on two synchronizers resolving on the same ``clk`` edge, so

@@ -29,14 +29,14 @@ rebuilt from the ECO database. The measured figures of sections 4, 8 and 9
 are those of the release 1.0 layout (Run 010) unless a section names
 another.
 
-Release 1.6 mends the ring crossing in every configuration, with no change
-at the ports, and every layout and view was built again (Run 029). The
-views in ``views/`` are Run 029's, and so are the main figures in the
-table of the README. The other measured figures in these notes are those
-of the runs that they name, made before the mend, and the layouts of Run
-029 differ from them by the rebuild (for example, release 1.1's insertion
-delay at SS is 248.0 ps with a skew of 46.5 ps in Run 029, against 265.1
-and 57.1 ps in Run 013).
+Releases 1.6 and 1.7 mend the ring crossing in every configuration, with
+no change at the ports, and every layout and view was built again for each
+(Runs 029 and 031). The views in ``views/`` are Run 031's, and so are the
+main figures in the table of the README. The other measured figures in
+these notes are those of the runs that they name, made before the mends,
+and the layouts of Run 031 differ from them by the rebuild (for example,
+release 1.1's insertion delay at SS is 250.1 ps with a skew of 42.5 ps in
+Run 031, against 265.1 and 57.1 ps in Run 013).
 
 They also cover release 1.2, which holds two grades of release 1.1: release
 1.1 itself at 1.125 GHz, and a grade at 1.333 GHz (``cunene_fic_1333``,

@@ -15,22 +15,22 @@ same order, but for the compact derivative of release 1.4, which keeps the
 pins' edges and order on a smaller die. The wide-word derivative of release
 1.5 keeps release 1.1's outline and pins with other macros.
 
-The final DEFs of the layouts are named by the first eight digits of their
-MD5 in the table below. Every clean-checkout run since Run 018 rebuilt each
-layout of its day to these files byte for byte, and Run 026 rebuilt all
-six. Run 028 rebuilt all seven, the wide-word derivative to the DEF of Run
-027.
+The final DEFs of the layouts of release 1.7 are named by the first eight
+digits of their MD5 in the table below, as Run 031 built them in the working
+tree. They have not been rebuilt from a clean checkout. Every clean-checkout
+run from Run 018 to Run 030 rebuilt each layout of its day byte for byte;
+release 1.6's DEFs are listed in Run 030's record.
 
 =====================  ===================================  ==========
 Layout                 Configuration                        Final DEF
 =====================  ===================================  ==========
-Release 1.0            ``signoff/cunene_fic.toml``          41ad9d55
-Release 1.1            ``signoff/cunene_fic_strict.toml``   0e726e02
-1.333 GHz grade        ``signoff/cunene_fic_1333.toml``     3ae4d245
-Spare base             ``signoff/cunene_fic_spare.toml``    50681fb1
-Metal revision 1       ``signoff/cunene_fic_ident.toml``    3f3a6a3f
-Compact derivative     ``signoff/cunene_fic_compact.toml``  e7d00e7a
-Wide-word derivative   ``signoff/cunene_fic_wide.toml``     b2a88724
+Release 1.0            ``signoff/cunene_fic.toml``          20c6d4f4
+Release 1.1            ``signoff/cunene_fic_strict.toml``   63896917
+1.333 GHz grade        ``signoff/cunene_fic_1333.toml``     cbb4c3b8
+Spare base             ``signoff/cunene_fic_spare.toml``    68d338d7
+Metal revision 1       ``signoff/cunene_fic_ident.toml``    fa185a9b
+Compact derivative     ``signoff/cunene_fic_compact.toml``  e442616b
+Wide-word derivative   ``signoff/cunene_fic_wide.toml``     b554469d
 =====================  ===================================  ==========
 
 1 Release 1.0
@@ -226,6 +226,29 @@ gives 33 groups in place of 38; the wide-word derivative's gives 38 in
 place of 37. Six configurations gave ``SIGNOFF PASS`` and the metal
 revision ``SIGNOFF OPEN`` on the frozen M1 tool row, as before, and a
 clean checkout of ``818f635`` rebuilt every layout byte for byte (Run
-030). Every
-picture in this history is drawn from the layouts of Run 029, with the
-``make picture`` targets that it names.
+030). Its final DEFs are listed in Run 030's record.
+
+10 Release 1.7
+==============
+
+Release 1.7 is the commit that records Run 031 (``runs/031_release_1_7.rst``).
+It mends the write handshake of the crossing between the ring node and the
+main domain in every configuration (Cunene-FIC Design Review, section 12).
+A write whose frame ended at the third ring edge after ``ring_rst_n`` was
+first sampled low was lost when the ring reset's synchronizer and the
+request's reached the main domain on the same edge. The write request and
+the held command now keep their values through a ring reset, and a ring
+reset drops only a table write held for the table clear (Cunene-FIC
+Interface, section 8.2). The ports, registers, cycle figures, outlines and
+pins are unchanged.
+
+Every layout was built again from the mended RTL. Release 1.0 now finishes
+from an ECO stage that repairs hold at the SRAM inputs with 24 ps of hold
+uncertainty, and so does the grade's, because both held too little hold at
+FF for the SRAM latency floors; the derivatives hold their configuration and
+verdict registers in small squares round their spare groups; and the metal
+revision's delta was carried to the new spare base, with four of its cuts
+drawn again. Six configurations gave ``SIGNOFF PASS`` and the metal revision
+``SIGNOFF OPEN`` on the frozen M1 tool row, as before. Every picture in this
+history is drawn from the layouts of Run 031, with the ``make picture``
+targets that it names.

@@ -1534,7 +1534,7 @@ square root of 2 over the control registers, and a group at the middle of
 any logic cells still beyond 27 um. The spare base's 42 um grid gave 38
 groups (1.54% of the logic cells) on release 1.1's die. The compact die
 takes a 35 um grid (control grid 24.7 um), which gives 33 groups, 627
-spares or 1.35% of the logic cells (Run 029).
+spares or 1.35% of the logic cells in Run 029 and 1.32% in Run 031.
 
 The groups stand in the layout from the start (design review C3). A trial
 global placement without them (``PLACE_STAGE=trial``) gives the logic's
@@ -2046,7 +2046,8 @@ compact derivative (section 15.6), and the hand-off views are rebuilt from
 the derivative's layout. The trial placement of the spare plan leaves cells
 inside the macros that stand back to back, and the plan counts each such
 cell at the nearest place outside the macros. Its grid pitch is 32 um,
-which gives 38 groups, 722 spares or 1.51% of the logic cells (Run 029).
+which gave 38 groups, 722 spares or 1.51% of the logic cells in Run 029,
+and 37 groups, 703 spares or 1.46% in Run 031.
 
 16.10 Verification
 ------------------

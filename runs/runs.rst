@@ -53,6 +53,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
                          (ring mend)
 030    2026-12-28 07:30  sign-off, all   +85.3   0    +6.0     0         0 router, 0 deck        6,412.3   46,950
                          (clean)
+031    2026-12-28 19:00  sign-off, all   +142.7  0    +9.0     0         0 router, 0 deck        6,425.5   47,422
+                         (write mend)
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -177,3 +179,13 @@ Run 030 is release 1.6 from a clean checkout of ``818f635``
 all seven layouts to Run 029's final DEFs byte for byte, and the sign-off
 of each configuration, without ``--record``, gave Run 029's verdicts with
 every record item passed.
+
+Run 031 is release 1.7, the crossing write mend, in the working tree
+(``031_release_1_7.rst``): all seven layouts were built again from the
+mended RTL, release 1.0 and the grade now finish from an ECO stage that
+repairs hold at the SRAM inputs with 24 ps, the derivatives hold their
+configuration and verdict registers near the spare groups, the metal
+revision's delta was carried to the new spare base, and six configurations
+gave ``SIGNOFF PASS`` with ``--record`` and the metal revision ``SIGNOFF
+OPEN`` on the frozen M1 tool row. Its row gives release 1.0.1's figures;
+those of every configuration are in the record.

@@ -17,9 +17,9 @@ pins' edges and order on a smaller die. The wide-word derivative of release
 
 The final DEFs of the layouts of release 1.7 are named by the first eight
 digits of their MD5 in the table below, as Run 031 built them in the working
-tree. They have not been rebuilt from a clean checkout. Every clean-checkout
-run from Run 018 to Run 030 rebuilt each layout of its day byte for byte;
-release 1.6's DEFs are listed in Run 030's record.
+tree and Run 032 rebuilt them from a clean checkout of ``efe6341`` byte for
+byte. Every clean-checkout run since Run 018 rebuilt each layout of its day
+byte for byte; release 1.6's DEFs are listed in Run 030's record.
 
 =====================  ===================================  ==========
 Layout                 Configuration                        Final DEF
@@ -231,7 +231,8 @@ clean checkout of ``818f635`` rebuilt every layout byte for byte (Run
 10 Release 1.7
 ==============
 
-Release 1.7 is the commit that records Run 031 (``runs/031_release_1_7.rst``).
+Release 1.7 is commit ``097c9e2`` (Runs 031 and 032,
+``runs/031_release_1_7.rst`` and ``runs/032_release_1_7_clean.rst``).
 It mends the write handshake of the crossing between the ring node and the
 main domain in every configuration (Cunene-FIC Design Review, section 12).
 A write whose frame ended at the third ring edge after ``ring_rst_n`` was
@@ -249,6 +250,7 @@ FF for the SRAM latency floors; the derivatives hold their configuration and
 verdict registers in small squares round their spare groups; and the metal
 revision's delta was carried to the new spare base, with four of its cuts
 drawn again. Six configurations gave ``SIGNOFF PASS`` and the metal revision
-``SIGNOFF OPEN`` on the frozen M1 tool row, as before. Every picture in this
-history is drawn from the layouts of Run 031, with the ``make picture``
+``SIGNOFF OPEN`` on the frozen M1 tool row, as before, and a clean checkout
+of ``efe6341`` rebuilt every layout byte for byte (Run 032). Every picture
+in this history is drawn from the layouts of Run 031, with the ``make picture``
 targets that it names.

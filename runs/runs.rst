@@ -55,6 +55,8 @@ Run    Date (UTC)        Stage reached   WNS ps  TNS  Hold ps  Overflow  DRC    
                          (clean)
 031    2026-12-28 19:00  sign-off, all   +142.7  0    +9.0     0         0 router, 0 deck        6,425.5   47,422
                          (write mend)
+032    2026-12-28 21:00  sign-off, all   +142.7  0    +9.0     0         0 router, 0 deck        6,425.5   47,422
+                         (clean)
 =====  ================  ==============  ======  ===  =======  ========  ======================  ========  ======
 
 Run 002b is the control of run 002, with the bitmap tiers abutting, and
@@ -189,3 +191,9 @@ revision's delta was carried to the new spare base, and six configurations
 gave ``SIGNOFF PASS`` with ``--record`` and the metal revision ``SIGNOFF
 OPEN`` on the frozen M1 tool row. Its row gives release 1.0.1's figures;
 those of every configuration are in the record.
+
+Run 032 is release 1.7 from a clean checkout of ``efe6341``
+(``032_release_1_7_clean.rst``): the two build chains of ``make signoff``
+rebuilt all seven layouts to Run 031's final DEFs byte for byte, and the
+sign-off of each configuration, without ``--record``, gave Run 031's
+verdicts with every record item passed.
